@@ -1,0 +1,217 @@
+import sys
+from pathlib import Path
+
+import numpy as np
+
+from arms import (
+    REGISTER_INFO, REGISTER_JOINTS, REGISTER_KNOTS, REGISTER_RESERVED, REGISTER_STATUS, SPACE_REGISTER,
+    SPACE_V, TYPE_CONFIG_READ, TYPE_CONFIG_WRITE, TYPE_RESERVED, TYPE_STATE, config_data, config_image,
+    random_states, register_write, serial_arm, state_data, stationary_states,
+)
+from fdu_model import Device
+from fixed import to_fixed
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+
+# PACKETS
+
+def packet(kind, data):
+    return [(kind, index == len(data) - 1, word) for index, word in enumerate(data)]
+
+
+def configure(arm, knots):
+    return packet(TYPE_CONFIG_WRITE, config_image(arm, knots))
+
+
+def state(states):
+    return packet(TYPE_STATE, state_data(states))
+
+
+def write_registers(*pairs):
+    return packet(TYPE_CONFIG_WRITE, [register_write(register, value) for register, value in pairs])
+
+
+def read_register(register, extra_beats=0):
+    return packet(TYPE_CONFIG_READ, [config_data(SPACE_REGISTER, register, 0)] * (1 + extra_beats))
+
+
+def clear_status():
+    return write_registers((REGISTER_STATUS, 0xF))
+
+
+# FILES
+
+def input_line(beat):
+    kind, last, data = beat
+    return f"{(kind << 97) | (int(last) << 96) | data:025X}"
+
+
+def output_line(beat):
+    last, data = beat
+    return f"{(last << 48) | data:013X}"
+
+
+def segment_files(name, index, beats):
+    device = Device()
+    answers = device.run(beats)
+    loads = [value for horizon in device.horizons for _, _, _, value in horizon[3]]
+    inputs = [f"{len(beats):025X}"] + [input_line(beat) for beat in beats]
+    outputs = [f"{len(answers):013X}"] + [output_line(beat) for beat in answers]
+    reciprocals = [f"{len(loads):06X}"] + [f"{value:06X}" for value in loads]
+    return {
+        f"{name}_{index}_in.hex": "\n".join(inputs) + "\n",
+        f"{name}_{index}_out.hex": "\n".join(outputs) + "\n",
+        f"{name}_{index}_recip.hex": "\n".join(reciprocals) + "\n",
+    }
+
+
+# SCENARIOS
+
+def workload():
+    arm = serial_arm(8, seed=1)
+    beats = configure(arm, 8)
+    for horizon in range(4):
+        beats += state(random_states(arm, 8, seed=1000 + horizon))
+    return [beats]
+
+
+def config():
+    arm = serial_arm(6, seed=2)
+    beats = write_registers((REGISTER_JOINTS, 5), (REGISTER_KNOTS, 3))
+    for register in range(5):
+        beats += read_register(register)
+    beats += configure(arm, 4)
+    beats += state(random_states(arm, 4, seed=2000))
+    beats += read_register(REGISTER_KNOTS, extra_beats=1)
+    tilted = [to_fixed(value) for value in (0.0, 0.0, 0.0, 1.2, -0.6, 9.7)]
+    changes = [register_write(REGISTER_KNOTS, 1)]
+    for slot in range(2):
+        changes += [config_data(SPACE_V, 0x180 * slot + 0x48 + element, value)
+                    for element, value in enumerate(tilted)]
+    beats += packet(TYPE_CONFIG_WRITE, changes)
+    beats += read_register(REGISTER_KNOTS)
+    beats += state(random_states(arm, 2, seed=2001))
+    beats += read_register(REGISTER_STATUS)
+    beats += read_register(REGISTER_RESERVED)
+    return [beats]
+
+
+def backpressure():
+    arm = serial_arm(8, seed=3)
+    beats = configure(arm, 8)
+    for horizon in range(5):
+        beats += state(random_states(arm, 8, seed=3000 + horizon))
+    return [beats]
+
+
+def reset():
+    arm = serial_arm(4, seed=4)
+    segments = []
+    for segment in range(3):
+        beats = configure(arm, 4)
+        beats += read_register(REGISTER_INFO)
+        for horizon in range(2):
+            beats += state(random_states(arm, 4, seed=4000 + 10 * segment + horizon))
+        beats += read_register(REGISTER_STATUS)
+        segments.append(beats)
+    return segments
+
+
+def framing():
+    arm = serial_arm(3, seed=5)
+    valid = [random_states(arm, 8, seed=5000 + index) for index in range(4)]
+    data = state_data(random_states(arm, 9, seed=5010))
+    beats = configure(arm, 8)
+    beats += packet(TYPE_STATE, data[:23])
+    beats += state(valid[0])
+    beats += packet(TYPE_STATE, data[:26])
+    beats += state(valid[1])
+    beats += packet(TYPE_RESERVED, data[:3])
+    beats += state(valid[2])
+    beats += write_registers((REGISTER_KNOTS, 8))
+    beats += packet(TYPE_STATE, data[:27])
+    beats += write_registers((REGISTER_KNOTS, 7))
+    beats += state(valid[3])
+    beats += read_register(REGISTER_STATUS)
+    beats += read_register(REGISTER_RESERVED)
+    return [beats]
+
+
+def pivot_arm(value):
+    """Two joints; the outer joint's inertia about its axis is the given raw value, so is its pivot."""
+    arm = serial_arm(2, seed=6)
+    arm.inertia_overrides[(1, 2, 2)] = value
+    return arm
+
+
+def overflow_arm():
+    """A heavy outer link far from the base joint, so IA_0 leaves the Q8.15 range."""
+    arm = serial_arm(2, seed=7)
+    arm.masses[1] = 90.0
+    arm.tree_offsets[1] = np.array([1.6, 0.0, 0.0])
+    return arm
+
+
+def numeric():
+    beats = []
+    cases = [(pivot_arm(value), 2) for value in (-1, 0, 1)]
+    cases.append((overflow_arm(), 2))
+    for index, (arm, knots) in enumerate(cases):
+        beats += configure(arm, knots)
+        beats += state(random_states(arm, knots, seed=6000 + index))
+        beats += read_register(REGISTER_STATUS)
+        beats += clear_status()
+    still = serial_arm(4, seed=8)
+    beats += configure(still, 4)
+    beats += state(stationary_states(still, 4))
+    beats += read_register(REGISTER_STATUS)
+    beats += clear_status()
+    single = serial_arm(1, seed=9)
+    beats += configure(single, 1)
+    beats += state(random_states(single, 1, seed=6100))
+    beats += read_register(REGISTER_STATUS)
+    return [beats]
+
+
+def odd():
+    long_arm = serial_arm(7, seed=10)
+    short_arm = serial_arm(3, seed=11)
+    beats = configure(long_arm, 5)
+    beats += state(random_states(long_arm, 5, seed=7000))
+    beats += configure(short_arm, 1)
+    beats += state(random_states(short_arm, 1, seed=7001))
+    beats += read_register(REGISTER_STATUS)
+    return [beats]
+
+
+SCENARIOS = {
+    "workload": workload,
+    "config": config,
+    "backpressure": backpressure,
+    "reset": reset,
+    "framing": framing,
+    "numeric": numeric,
+    "odd": odd,
+}
+
+
+def all_files():
+    files = {}
+    for name, scenario in SCENARIOS.items():
+        for index, beats in enumerate(scenario()):
+            files.update(segment_files(name, index, beats))
+    return files
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    for file_name, text in sorted(all_files().items()):
+        (CASES / file_name).write_text(text)
+        print(f"wrote tests/cases/{file_name}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

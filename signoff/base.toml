@@ -1,0 +1,3 @@
+[[goal]]
+figure = "period_ns"
+max = 7.40

@@ -1,0 +1,39 @@
+include = ["signoff/lecco_fdu.limits.toml", "signoff/$variant.toml"]
+name = "lecco_fdu-$variant"
+design = "design.json"
+patience = 4
+
+[vars]
+variant = "base"
+results = "build/lecco_fdu/results/ihp-sg13g2/lecco_fdu/$variant"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "reset pin, asynchronous to clk, synchronized by two flops in u_reset_sync"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after floorplan and stitched by placement"
