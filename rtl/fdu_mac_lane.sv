@@ -38,6 +38,8 @@ module fdu_mac_lane #(
 
   localparam logic signed [39:0] ACC_MAX = 40'sh7F_FFFF_FFFF;
   localparam logic signed [39:0] ACC_MIN = 40'sh80_0000_0000;
+  localparam logic [23:0] VALUE_MAX = 24'h7FFFFF;
+  localparam logic [23:0] VALUE_MIN = 24'h800000;
   localparam int LOCAL_ELEMENTS = 6;
 
   typedef struct packed {
@@ -348,7 +350,7 @@ module fdu_mac_lane #(
   always_ff @(posedge gclk) begin
     if (acc_valid_q && acc_last_q && acc_active_q) begin
       if (round_overflow) begin
-        wb_value_q <= shifted[33] ? 24'h800000 : 24'h7FFFFF;
+        wb_value_q <= shifted[33] ? VALUE_MIN : VALUE_MAX;
       end else begin
         wb_value_q <= shifted[23:0];
       end

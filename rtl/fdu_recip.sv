@@ -19,19 +19,6 @@ module fdu_recip
   output logic        pivot_flag
 );
 
-  typedef logic [16:0] seed_table_t [64];
-
-  // Seed entry i is 2^23 / (64.5 + i), rounded
-  function automatic seed_table_t seed_table();
-    seed_table_t entries;
-    for (int index = 0; index < 64; index++) begin
-      entries[index] = 17'(((2 ** 25 / (129 + 2 * index)) + 1) >> 1);
-    end
-    return entries;
-  endfunction
-
-  localparam seed_table_t SEED = seed_table();
-
   // Carry-save adder
   function automatic logic [47:0] csa_sum(logic [47:0] x, logic [47:0] y, logic [47:0] z);
     return x ^ y ^ z;
@@ -137,9 +124,16 @@ module fdu_recip
   logic [22:0] multiplier;
   logic add_multiplicand;
 
+  // Seed entry i is 2^23 / (64.5 + i), rounded
+  logic [16:0] seed_table [64];
+
+  for (genvar index = 0; index < 64; index++) begin : g_seed
+    assign seed_table[index] = 17'(((2 ** 25 / (129 + 2 * index)) + 1) >> 1);
+  end
+
   always_ff @(posedge gclk) begin
     if (valid_q[4]) begin
-      estimate_q <= {1'b0, SEED[mantissa_q[21:16]], 6'b0};
+      estimate_q <= {1'b0, seed_table[mantissa_q[21:16]], 6'b0};
     end else if (valid_q[9]) begin
       estimate_q <= product_q;
     end

@@ -339,7 +339,7 @@ module fdu_xform #(
   // MULTIPLY ISSUE
   // Step t computes term t[0] of output t[4:1]. Outputs run E then B, column k, row 0 then 1:
   // row 0 is c M_T[0][k] + s M_T[1][k], row 1 is c M_T[1][k] - s M_T[0][k].
-  // Results overwrite M_T in place. Row 1 reads M_T[0][k] three cycles before row 0's result
+  // Results overwrite M_T in place. Row 1 reads M_T[0][k] five cycles before row 0's result
   // is written over it, so the order of the steps must not change.
   logic       issue;
   logic [3:0] output_index;
@@ -361,98 +361,160 @@ module fdu_xform #(
   assign b_index = (matrix ? 5'd9 : 5'd0) + ((row ^ term) ? 5'd3 : 5'd0) + {3'd0, column};
   assign dest_index = (matrix ? 5'd9 : 5'd0) + (row ? 5'd3 : 5'd0) + {3'd0, column};
 
-  // MULTIPLIER
+  // Only the second term of an output is ever negated, and the first term never clips, so an
+  // output is the saturated sum of two terms and the pipeline needs no accumulator loop.
+  logic        issue_valid_q;
+  logic        issue_last_q;
+  logic        issue_neg_q;
+  logic        issue_sin_q;
+  logic [4:0]  issue_dest_q;
+  logic [17:0] issue_select_q;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      issue_valid_q <= 1'b0;
+    end else begin
+      issue_valid_q <= issue;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    issue_last_q <= term;
+    issue_neg_q <= term & row;
+    issue_sin_q <= term;
+    issue_dest_q <= dest_index;
+    for (int index = 0; index < 18; index++) begin
+      issue_select_q[index] <= b_index == 5'(index);
+    end
+  end
+
+  // OPERANDS
   logic        op_valid_q;
-  logic        op_first_q;
   logic        op_last_q;
   logic        op_neg_q;
   logic [4:0]  op_dest_q;
   logic [23:0] op_a_q;
   logic [23:0] op_b_q;
+  logic [23:0] selected_element;
 
-  logic        p1_valid_q;
-  logic        p1_first_q;
-  logic        p1_last_q;
-  logic        p1_neg_q;
-  logic [4:0]  p1_dest_q;
-  logic [36:0] partial_low_q;
-  logic [35:0] partial_high_q;
+  always_comb begin
+    selected_element = 24'd0;
+    for (int index = 0; index < 18; index++) begin
+      selected_element = selected_element | (element_q[index] & {24{issue_select_q[index]}});
+    end
+  end
 
-  logic        p2_valid_q;
-  logic        p2_first_q;
-  logic        p2_last_q;
-  logic        p2_neg_q;
-  logic [4:0]  p2_dest_q;
+  always_ff @(posedge unit_clk) begin
+    op_last_q <= issue_last_q;
+    op_neg_q <= issue_neg_q;
+    op_dest_q <= issue_dest_q;
+    op_a_q <= issue_sin_q ? sin_q : cos_q;
+    op_b_q <= selected_element;
+  end
+
+  // MULTIPLY
+  // Three stages: four 24x6 products, two partial sums, then the product shifted to the term.
+  logic        m1_valid_q;
+  logic        m1_last_q;
+  logic        m1_neg_q;
+  logic [4:0]  m1_dest_q;
+  logic [29:0] partial_q [4];
+
+  logic        m2_valid_q;
+  logic        m2_last_q;
+  logic        m2_neg_q;
+  logic [4:0]  m2_dest_q;
+  logic [35:0] sum_low_q;
+  logic [35:0] sum_high_q;
+
+  logic        term_valid_q;
+  logic        term_last_q;
+  logic        term_carry_q;
+  logic [4:0]  term_dest_q;
   logic [39:0] term_q;
   logic [47:0] product;
 
+  always_ff @(posedge unit_clk) begin
+    m1_last_q <= op_last_q;
+    m1_neg_q <= op_neg_q;
+    m1_dest_q <= op_dest_q;
+    for (int chunk = 0; chunk < 3; chunk++) begin
+      partial_q[chunk] <= 30'($signed(op_a_q) * $signed({1'b0, op_b_q[6 * chunk +: 6]}));
+    end
+    partial_q[3] <= 30'($signed(op_a_q) * $signed(op_b_q[23:18]));
+
+    m2_last_q <= m1_last_q;
+    m2_neg_q <= m1_neg_q;
+    m2_dest_q <= m1_dest_q;
+    sum_low_q <= {{6{partial_q[0][29]}}, partial_q[0]} + {partial_q[1], 6'd0};
+    sum_high_q <= {{6{partial_q[2][29]}}, partial_q[2]} + {partial_q[3], 6'd0};
+
+    term_last_q <= m2_last_q;
+    term_dest_q <= m2_dest_q;
+    term_q <= product[47:8] ^ {40{m2_neg_q}};
+    term_carry_q <= m2_neg_q;
+  end
+
+  // A negated term is its complement here and the carry into the sum
+  assign product = {{12{sum_low_q[35]}}, sum_low_q} + {sum_high_q, 12'd0};
+
+  // SUM OF TWO TERMS
+  // The 41-bit sum is split at bit 20 over two stages.
+  logic        low_valid_q;
+  logic [4:0]  low_dest_q;
+  logic [39:0] first_term_q;
+  logic [20:0] low_sum_q;
+  logic [19:0] high_first_q;
+  logic [19:0] high_second_q;
+
   logic        acc_valid_q;
-  logic        acc_last_q;
   logic        acc_sat_q;
   logic [4:0]  acc_dest_q;
   logic [39:0] acc_q;
-  logic [40:0] acc_base;
-  logic [40:0] acc_addend;
-  logic [40:0] acc_sum;
+  logic [20:0] high_sum;
   logic        acc_clip;
-  logic [39:0] acc_next;
 
-  assign pipe_busy = op_valid_q | p1_valid_q | p2_valid_q | acc_valid_q | writeback_q;
+  always_ff @(posedge unit_clk) begin
+    if (term_valid_q && !term_last_q) begin
+      first_term_q <= term_q;
+    end
+    low_dest_q <= term_dest_q;
+    low_sum_q <= {1'b0, first_term_q[19:0]} + {1'b0, term_q[19:0]} + {20'd0, term_carry_q};
+    high_first_q <= first_term_q[39:20];
+    high_second_q <= term_q[39:20];
+  end
 
+  assign high_sum = {high_first_q[19], high_first_q} + {high_second_q[19], high_second_q}
+                  + {20'd0, low_sum_q[20]};
+  assign acc_clip = high_sum[20] != high_sum[19];
+
+  always_ff @(posedge unit_clk) begin
+    acc_dest_q <= low_dest_q;
+    acc_sat_q <= acc_clip;
+    acc_q <= acc_clip ? {high_sum[20], {39{~high_sum[20]}}} : {high_sum[19:0], low_sum_q[19:0]};
+  end
+
+  // PIPELINE VALID
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       op_valid_q <= 1'b0;
-      p1_valid_q <= 1'b0;
-      p2_valid_q <= 1'b0;
+      m1_valid_q <= 1'b0;
+      m2_valid_q <= 1'b0;
+      term_valid_q <= 1'b0;
+      low_valid_q <= 1'b0;
       acc_valid_q <= 1'b0;
     end else begin
-      op_valid_q <= issue;
-      p1_valid_q <= op_valid_q;
-      p2_valid_q <= p1_valid_q;
-      acc_valid_q <= p2_valid_q;
+      op_valid_q <= issue_valid_q;
+      m1_valid_q <= op_valid_q;
+      m2_valid_q <= m1_valid_q;
+      term_valid_q <= m2_valid_q;
+      low_valid_q <= term_valid_q & term_last_q;
+      acc_valid_q <= low_valid_q;
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    op_first_q <= ~term;
-    op_last_q <= term;
-    op_neg_q <= term & row;
-    op_dest_q <= dest_index;
-    op_a_q <= term ? sin_q : cos_q;
-    op_b_q <= element_q[b_index];
-
-    p1_first_q <= op_first_q;
-    p1_last_q <= op_last_q;
-    p1_neg_q <= op_neg_q;
-    p1_dest_q <= op_dest_q;
-    partial_low_q <= 37'($signed(op_a_q) * $signed({1'b0, op_b_q[11:0]}));
-    partial_high_q <= 36'($signed(op_a_q) * $signed(op_b_q[23:12]));
-
-    p2_first_q <= p1_first_q;
-    p2_last_q <= p1_last_q;
-    p2_neg_q <= p1_neg_q;
-    p2_dest_q <= p1_dest_q;
-    term_q <= product[47:8];
-  end
-
-  assign product = {{12{partial_high_q[35]}}, partial_high_q} * 48'd4096
-                 + {{11{partial_low_q[36]}}, partial_low_q};
-
-  // ACCUMULATE
-  assign acc_base = p2_first_q ? 41'd0 : {acc_q[39], acc_q};
-  assign acc_addend = p2_neg_q ? ~{term_q[39], term_q} : {term_q[39], term_q};
-  assign acc_sum = acc_base + acc_addend + {40'd0, p2_neg_q};
-  assign acc_clip = acc_sum[40] != acc_sum[39];
-  assign acc_next = acc_clip ? {acc_sum[40], {39{~acc_sum[40]}}} : acc_sum[39:0];
-
-  always_ff @(posedge unit_clk) begin
-    if (p2_valid_q) begin
-      acc_q <= acc_next;
-      acc_sat_q <= acc_clip | (~p2_first_q & acc_sat_q);
-    end
-    acc_last_q <= p2_last_q;
-    acc_dest_q <= p2_dest_q;
-  end
+  assign pipe_busy = issue_valid_q | op_valid_q | m1_valid_q | m2_valid_q | term_valid_q
+                   | low_valid_q | acc_valid_q | writeback_q;
 
   // WRITEBACK
   // Rounding is registered on its own so that the adder and the clip stay out of the register
@@ -470,8 +532,8 @@ module fdu_xform #(
       writeback_q <= 1'b0;
       sat_flag <= 1'b0;
     end else begin
-      writeback_q <= acc_valid_q & acc_last_q;
-      sat_flag <= acc_valid_q & acc_last_q & (acc_sat_q | round_clip);
+      writeback_q <= acc_valid_q;
+      sat_flag <= acc_valid_q & (acc_sat_q | round_clip);
     end
   end
 
