@@ -191,21 +191,34 @@ module fdu_egress (
     end
   end
 
+  // Read data never meets a status or marker load, which waits for an empty tag pipeline, so
+  // the data select uses the tag and the ticket kind and only the enable sees beat_start.
+  logic        load_any;
+  logic        next_last;
+  logic [47:0] next_data;
+
+  assign load_any = load_status | load_marker | load_lower | load_upper;
+
+  always_comb begin
+    if (tag_valid_q[2]) begin
+      next_last = tag_upper_q[2] ? out_last : last_beat;
+      next_data = tag_upper_q[2] ? {res_rdata, out_data[23:0]} : {24'd0, res_rdata};
+    end else if (head_kind == TICKET_STATUS) begin
+      next_last = 1'b1;
+      next_data = {16'd0, head_status};
+    end else begin
+      next_last = last_beat;
+      next_data = {upper_exists ? VALUE_MARKER : 24'd0, VALUE_MARKER};
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       out_last <= 1'b0;
       out_data <= 48'd0;
-    end else if (load_status) begin
-      out_last <= 1'b1;
-      out_data <= {16'd0, head_status};
-    end else if (load_marker) begin
-      out_last <= last_beat;
-      out_data <= {upper_exists ? VALUE_MARKER : 24'd0, VALUE_MARKER};
-    end else if (load_lower) begin
-      out_last <= last_beat;
-      out_data <= {24'd0, res_rdata};
-    end else if (load_upper) begin
-      out_data[47:24] <= res_rdata;
+    end else if (load_any) begin
+      out_last <= next_last;
+      out_data <= next_data;
     end
   end
 

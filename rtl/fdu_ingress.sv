@@ -188,8 +188,12 @@ module fdu_ingress #(
   end
 
   // STAGING WRITES
-  // One value per cycle, cos q first. The next beat cannot arrive before the fourth write.
+  // One value per cycle, cos q first. The next beat cannot arrive before the fourth write, so
+  // the data select needs only the count. The write request leaves from registers.
   logic [1:0]  write_count_q;
+  logic [1:0]  stage_write_q;
+  logic [7:0]  stage_addr_q;
+  logic [23:0] stage_wdata_q;
   logic [5:0]  write_base_q;
   logic        write_half_q;
   logic [1:0]  write_field;
@@ -216,9 +220,25 @@ module fdu_ingress #(
   assign write_base = stage_beat ? {current_knot[2:0], current_joint} : write_base_q;
   assign write_half = stage_beat ? current_half : write_half_q;
 
-  assign stage_write = {write_active & write_half, write_active & ~write_half};
-  assign stage_addr = {write_base, write_field};
-  assign stage_wdata = beat_data_q[24 * write_field +: 24];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_write_q <= 2'b00;
+    end else begin
+      stage_write_q <= {write_active & write_half, write_active & ~write_half};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_addr_q <= {write_base, write_field};
+    stage_wdata_q <= beat_data_q[24 * write_count_q +: 24];
+  end
+
+  assign stage_write = stage_write_q;
+  assign stage_addr = stage_addr_q;
+  assign stage_wdata = stage_wdata_q;
+
+  beat_after_writes: assert property (@(posedge clk) disable iff (rst)
+    !(stage_beat && write_count_q != 2'd0));
 
   // STAGING OWNERSHIP
   logic [1:0] take_mask;
@@ -242,29 +262,37 @@ module fdu_ingress #(
   logic [1:0] xform_count_q;
   logic       xform_pop;
   logic [2:0] sweep_count_q;
+  logic       push_q;
+  logic       push_half_q;
 
   assign xform_pop = hz_start_valid & hz_start_ready;
   assign hz_start_valid = xform_count_q != 2'd0;
   assign hz_half = xform_queue_q[0];
   assign hz_valid = sweep_count_q != 3'd0;
 
+  // The builder's queue is pushed a cycle after the last beat because the staging write
+  // registers delay that beat's values by a cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
+      push_q <= 1'b0;
+      push_half_q <= 1'b0;
       xform_queue_q <= 2'b00;
       xform_count_q <= 2'd0;
       sweep_count_q <= 3'd0;
     end else begin
+      push_q <= state_good;
+      push_half_q <= current_half;
       if (xform_pop) begin
         xform_queue_q[0] <= xform_queue_q[1];
       end
-      if (state_good) begin
+      if (push_q) begin
         if (xform_count_q == 2'd0 || (xform_count_q == 2'd1 && xform_pop)) begin
-          xform_queue_q[0] <= current_half;
+          xform_queue_q[0] <= push_half_q;
         end else begin
-          xform_queue_q[1] <= current_half;
+          xform_queue_q[1] <= push_half_q;
         end
       end
-      xform_count_q <= xform_count_q + {1'b0, state_good} - {1'b0, xform_pop};
+      xform_count_q <= xform_count_q + {1'b0, push_q} - {1'b0, xform_pop};
       sweep_count_q <= sweep_count_q + {2'd0, state_good} - {2'd0, hz_take};
     end
   end
@@ -293,6 +321,9 @@ module fdu_ingress #(
   logic [LANES-1:0] lane_select;
   logic             cfg_granted;
   logic             cfg_busy;
+  logic [7:0]       cfg_addr_q;
+  logic [1:0]       cfg_half_q;
+  logic [23:0]      cfg_value_q;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_select
     assign lane_select[lane] = cfg_lane == 4'(lane);
@@ -318,12 +349,20 @@ module fdu_ingress #(
   end
 
   // Element address of the vector store: bank from bit 1, word from bits 9:2, half from bit 0.
+  always_ff @(posedge clk) begin
+    if (memory_write) begin
+      cfg_addr_q <= (cfg_space == SPACE_V) ? cfg_address[9:2] : cfg_address[7:0];
+      cfg_half_q <= ((cfg_space == SPACE_V) ? cfg_address[0] : cfg_address[8]) ? 2'b10 : 2'b01;
+      cfg_value_q <= cfg_value;
+    end
+  end
+
   assign cfg_req_la = cfg_req_la_q;
   assign cfg_req_lx = cfg_req_lx_q;
   assign cfg_req_v = cfg_req_v_q;
-  assign cfg_addr = (cfg_space == SPACE_V) ? cfg_address[9:2] : cfg_address[7:0];
-  assign cfg_half = ((cfg_space == SPACE_V) ? cfg_address[0] : cfg_address[8]) ? 2'b10 : 2'b01;
-  assign cfg_wdata = {cfg_value, cfg_value};
+  assign cfg_addr = cfg_addr_q;
+  assign cfg_half = cfg_half_q;
+  assign cfg_wdata = {cfg_value_q, cfg_value_q};
 
   // REGISTERS
   logic [2:0]  joints_m1_q;

@@ -12,13 +12,12 @@ module fdu_mac_lane #(
   input  logic        op_first,
   input  logic        op_last,
   input  logic        op_active,
-  input  logic        op_neg,
+  input  logic        op_negate,
   input  logic        op_a_local,
-  input  logic        op_table,
-  input  logic [2:0]  op_o,
+  input  logic [11:0] op_local_select,
+  input  logic [1:0]  op_recip_select,
   input  logic [2:0]  op_k,
   input  logic        op_knot,
-  input  logic        op_b_recip,
   input  logic        op_capt,
   input  logic [23:0] op_a,
   input  logic [23:0] op_b,
@@ -41,50 +40,6 @@ module fdu_mac_lane #(
   localparam logic [23:0] VALUE_MAX = 24'h7FFFFF;
   localparam logic [23:0] VALUE_MIN = 24'h800000;
   localparam int LOCAL_ELEMENTS = 6;
-
-  typedef struct packed {
-    logic       used;
-    logic       negative;
-    logic [2:0] element;
-  } cross_entry_t;
-
-  // Cross-product tables: local element and sign for output o and term k
-  function automatic cross_entry_t cross_entry(logic table_select, logic [2:0] o, logic [2:0] k);
-    cross_entry_t entry;
-    entry = '0;
-    if (!table_select) begin
-      case (o)
-        3'd0: entry = '{1'b1, 1'b0, 3'd1};
-        3'd1: entry = '{1'b1, 1'b1, 3'd0};
-        3'd3: entry = '{1'b1, 1'b0, 3'd4};
-        3'd4: entry = '{1'b1, 1'b1, 3'd3};
-        default: entry = '0;
-      endcase
-    end else begin
-      case ({o, k})
-        6'o01: entry = '{1'b1, 1'b1, 3'd2};
-        6'o02: entry = '{1'b1, 1'b0, 3'd1};
-        6'o04: entry = '{1'b1, 1'b1, 3'd5};
-        6'o05: entry = '{1'b1, 1'b0, 3'd4};
-        6'o10: entry = '{1'b1, 1'b0, 3'd2};
-        6'o12: entry = '{1'b1, 1'b1, 3'd0};
-        6'o13: entry = '{1'b1, 1'b0, 3'd5};
-        6'o15: entry = '{1'b1, 1'b1, 3'd3};
-        6'o20: entry = '{1'b1, 1'b1, 3'd1};
-        6'o21: entry = '{1'b1, 1'b0, 3'd0};
-        6'o23: entry = '{1'b1, 1'b1, 3'd4};
-        6'o24: entry = '{1'b1, 1'b0, 3'd3};
-        6'o34: entry = '{1'b1, 1'b1, 3'd2};
-        6'o35: entry = '{1'b1, 1'b0, 3'd1};
-        6'o43: entry = '{1'b1, 1'b0, 3'd2};
-        6'o45: entry = '{1'b1, 1'b1, 3'd0};
-        6'o53: entry = '{1'b1, 1'b1, 3'd1};
-        6'o54: entry = '{1'b1, 1'b0, 3'd0};
-        default: entry = '0;
-      endcase
-    end
-    return entry;
-  endfunction
 
   // Carry-save adder
   function automatic logic [47:0] csa_sum(logic [47:0] x, logic [47:0] y, logic [47:0] z);
@@ -141,27 +96,32 @@ module fdu_mac_lane #(
     end
   end
 
-  // Output o runs on lane o mod LANES
-  always_ff @(posedge clk) begin
-    if (!rst && op_valid) begin
-      assert (32'(op_o) % LANES == LANE_INDEX);
-    end
-  end
+  // Selects are one-hot and decoded per lane by the sequencer
+  local_select_one_hot: assert property (@(posedge clk) disable iff (rst) $countones(op_local_select) <= 1);
+  local_select_with_local: assert property (@(posedge clk) disable iff (rst) op_a_local || op_local_select == '0);
+  recip_select_one_hot: assert property (@(posedge clk) disable iff (rst) $countones(op_recip_select) <= 1);
 
   // LOCAL AND RECIPROCAL SELECT
+  // One AND-OR level over registered one-hot selects, bit 6 knot + element
   logic [23:0] local_q [2][LOCAL_ELEMENTS];
   logic [23:0] recip_q [2];
-  cross_entry_t entry;
   logic [23:0] local_value;
   logic [23:0] a_value;
   logic [23:0] b_value;
-  logic negate;
+  logic b_from_operand;
 
-  assign entry = cross_entry(op_table, op_o, op_k);
-  assign local_value = entry.used ? local_q[op_knot][entry.element] : '0;
-  assign a_value = op_a_local ? local_value : op_a;
-  assign b_value = op_b_recip ? recip_q[op_knot] : op_b;
-  assign negate = op_neg ^ (op_a_local & entry.negative);
+  always_comb begin
+    local_value = '0;
+    for (int knot = 0; knot < 2; knot++) begin
+      for (int element = 0; element < LOCAL_ELEMENTS; element++) begin
+        local_value = local_value | (local_q[knot][element] & {24{op_local_select[LOCAL_ELEMENTS*knot+element]}});
+      end
+    end
+  end
+
+  assign a_value = (op_a & {24{!op_a_local}}) | local_value;
+  assign b_from_operand = op_recip_select == 2'b00;
+  assign b_value = (op_b & {24{b_from_operand}}) | (recip_q[0] & {24{op_recip_select[0]}}) | (recip_q[1] & {24{op_recip_select[1]}});
 
   // OPERAND REGISTERS
   logic signed [23:0] operand_a_q;
@@ -180,7 +140,7 @@ module fdu_mac_lane #(
     operand_first_q <= op_first;
     operand_last_q <= op_last;
     operand_active_q <= op_active;
-    operand_negate_q <= negate;
+    operand_negate_q <= op_negate;
     operand_capture_q <= op_capt;
     operand_knot_q <= op_knot;
     operand_k_q <= op_k;
@@ -337,22 +297,62 @@ module fdu_mac_lane #(
   end
 
   // WRITEBACK
-  logic signed [39:0] acc_value;
-  logic signed [40:0] acc_rounded;
-  logic signed [33:0] shifted;
+  // (acc + 64) >>> 7 equals acc[39:7] plus acc[6]. The increment carries and
+  // the range tests are formed in parallel from the raw sum; a clipped
+  // accumulator stands for a limit and saturates.
+  // The all-ones flags of the six-bit groups are kept as nets, because area
+  // mapping otherwise folds the carries back into one 24-gate chain.
+  logic signed [32:0] acc_high;
+  logic round_up;
+  (* keep *) logic [3:0] group_ones;
+  logic [3:0] group_carry;
+  logic [23:0] incremented;
+  logic ones_low;
+  logic high_fits;
+  logic at_max;
+  logic at_min_minus_one;
+  logic rounded_fits;
+  logic result_negative;
   logic [23:0] wb_value_q;
 
-  assign acc_value = acc_clip_q ? (acc_sum_q[39] ? ACC_MAX : ACC_MIN) : acc_sum_q;
-  assign acc_rounded = 41'(acc_value) + 41'sd64;
-  assign shifted = acc_rounded[40:7];
-  assign round_overflow = (shifted[33:23] != {11{shifted[33]}});
+  assign acc_high = acc_sum_q[39:7];
+  assign round_up = acc_sum_q[6];
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      group_ones[group] = &acc_high[6*group +: 6];
+    end
+    group_carry[0] = round_up;
+    for (int group = 1; group < 4; group++) begin
+      group_carry[group] = group_carry[group-1] & group_ones[group-1];
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      logic carry;
+      carry = group_carry[group];
+      for (int index = 6 * group; index < 6 * group + 6; index++) begin
+        incremented[index] = acc_high[index] ^ carry;
+        carry = carry & acc_high[index];
+      end
+    end
+  end
+
+  assign ones_low = &group_ones[2:0] && acc_high[22:18] == '1;
+  assign high_fits = acc_high[32:23] == '0 || acc_high[32:23] == '1;
+  assign at_max = acc_high[32:23] == '0 && ones_low;
+  assign at_min_minus_one = acc_high[32:24] == '1 && !acc_high[23] && ones_low;
+  assign rounded_fits = (high_fits && !(round_up && at_max)) || (round_up && at_min_minus_one);
+  assign round_overflow = acc_clip_q || !rounded_fits;
+  assign result_negative = acc_sum_q[39] ^ acc_clip_q;
 
   always_ff @(posedge gclk) begin
     if (acc_valid_q && acc_last_q && acc_active_q) begin
       if (round_overflow) begin
-        wb_value_q <= shifted[33] ? VALUE_MIN : VALUE_MAX;
+        wb_value_q <= result_negative ? VALUE_MIN : VALUE_MAX;
       end else begin
-        wb_value_q <= shifted[23:0];
+        wb_value_q <= incremented;
       end
     end
   end

@@ -40,13 +40,12 @@ module fdu_seq
   output logic op_first,
   output logic op_last,
   output logic [LANES-1:0] op_active,
-  output logic op_neg,
-  output logic op_a_local,
-  output logic op_table,
-  output logic [2:0] op_o [LANES],
+  output logic [LANES-1:0] op_negate,
+  output logic [LANES-1:0] op_a_local,
+  output logic [11:0] op_local_select [LANES],
+  output logic [1:0] op_recip_select [LANES],
   output logic [2:0] op_k,
   output logic op_knot,
-  output logic op_b_recip,
   output logic op_capt,
 
   output logic recip_valid,
@@ -58,6 +57,7 @@ module fdu_seq
   output logic dest_la_half,
   output logic [7:0] dest_v_addr [2],
   output logic [3:0] dest_v_select [LANES],
+  output logic [1:0] dest_v_half [2],
   output logic dest_res,
   output logic [7:0] dest_res_addr,
 
@@ -70,6 +70,7 @@ module fdu_seq
   localparam int BANK_BITS = $clog2(BANKS);
   localparam int LANE_BITS = $clog2(LANES);
   localparam int RECIP_LATENCY = 16;
+  localparam int LOCAL_ELEMENTS = 6;
 
   // Covers the last term's write at edge 8 and the flush of every delay line
   localparam logic [3:0] DRAIN_CYCLES = 4'd11;
@@ -157,6 +158,50 @@ module fdu_seq
 
   function automatic logic row_half(logic [2:0] row);
     return {29'd0, row} >= LANES;
+  endfunction
+
+  typedef struct packed {
+    logic       used;
+    logic       negative;
+    logic [2:0] element;
+  } cross_entry_t;
+
+  // Cross-product tables: local element and sign for output o and term k
+  function automatic cross_entry_t cross_entry(logic table_select, logic [2:0] o, logic [2:0] k);
+    cross_entry_t entry;
+    entry = '0;
+    if (!table_select) begin
+      case (o)
+        3'd0: entry = '{1'b1, 1'b0, 3'd1};
+        3'd1: entry = '{1'b1, 1'b1, 3'd0};
+        3'd3: entry = '{1'b1, 1'b0, 3'd4};
+        3'd4: entry = '{1'b1, 1'b1, 3'd3};
+        default: entry = '0;
+      endcase
+    end else begin
+      case ({o, k})
+        6'o01: entry = '{1'b1, 1'b1, 3'd2};
+        6'o02: entry = '{1'b1, 1'b0, 3'd1};
+        6'o04: entry = '{1'b1, 1'b1, 3'd5};
+        6'o05: entry = '{1'b1, 1'b0, 3'd4};
+        6'o10: entry = '{1'b1, 1'b0, 3'd2};
+        6'o12: entry = '{1'b1, 1'b1, 3'd0};
+        6'o13: entry = '{1'b1, 1'b0, 3'd5};
+        6'o15: entry = '{1'b1, 1'b1, 3'd3};
+        6'o20: entry = '{1'b1, 1'b1, 3'd1};
+        6'o21: entry = '{1'b1, 1'b0, 3'd0};
+        6'o23: entry = '{1'b1, 1'b1, 3'd4};
+        6'o24: entry = '{1'b1, 1'b0, 3'd3};
+        6'o34: entry = '{1'b1, 1'b1, 3'd2};
+        6'o35: entry = '{1'b1, 1'b0, 3'd1};
+        6'o43: entry = '{1'b1, 1'b0, 3'd2};
+        6'o45: entry = '{1'b1, 1'b1, 3'd0};
+        6'o53: entry = '{1'b1, 1'b1, 3'd1};
+        6'o54: entry = '{1'b1, 1'b0, 3'd0};
+        default: entry = '0;
+      endcase
+    end
+    return entry;
   endfunction
 
   // CLOCK GATE
@@ -318,6 +363,9 @@ module fdu_seq
   logic [9:0] v_lane_element [LANES];
   logic pivot_knot;
   logic [LANES-1:0] v_round_split;
+  logic [LANES-1:0] writeback_line [4];
+  logic [3:0] v_select_next [LANES];
+  logic [1:0] v_half_next [2];
 
   fdu_clock_gate u_clock_gate (
     .clk(clk),
@@ -1022,18 +1070,17 @@ module fdu_seq
       op_first <= 1'b0;
       op_last <= 1'b0;
       op_active <= '0;
-      op_neg <= 1'b0;
-      op_a_local <= 1'b0;
-      op_table <= 1'b0;
+      op_negate <= '0;
+      op_a_local <= '0;
       op_k <= 3'd0;
       op_knot <= 1'b0;
-      op_b_recip <= 1'b0;
       op_capt <= 1'b0;
       recip_valid <= 1'b0;
       recip_knot <= 1'b0;
       recip_flag_enable <= 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        op_o[lane] <= 3'd0;
+        op_local_select[lane] <= '0;
+        op_recip_select[lane] <= 2'b00;
       end
     end else begin
       sel_a_la[0] <= term_line[2] && control_read.a_la && !control_read.round[0];
@@ -1047,23 +1094,29 @@ module fdu_seq
         sel_b_bcast[half] <= term_line[2] && control_read.b_broadcast && {control_read.b_bank, control_read.b_half} == (BANK_BITS + 1)'(half);
       end
 
+      // One register copy per lane keeps the local and reciprocal select fanout inside the lane
       for (int lane = 0; lane < LANES; lane++) begin
         logic [5:0] output_index;
+        cross_entry_t entry;
         output_index = 6'(control_read.round) * 6'(LANES) + 6'(lane);
+        entry = cross_entry(control_read.cross_table, output_index[2:0], control_read.k);
         sel_a_one[lane] <= term_line[2] && (control_read.a_one || (control_read.a_unit && output_index == {3'd0, control_read.unit_row}));
-        op_o[lane] <= output_index[2:0];
+        op_negate[lane] <= term_line[2] && (control_read.neg ^ (control_read.a_local && entry.negative));
+        op_a_local[lane] <= term_line[2] && control_read.a_local;
+        for (int knot = 0; knot < 2; knot++) begin
+          for (int element = 0; element < LOCAL_ELEMENTS; element++) begin
+            op_local_select[lane][LOCAL_ELEMENTS*knot+element] <= term_line[2] && control_read.a_local && entry.used && control_read.knot == 1'(knot) && entry.element == 3'(element);
+          end
+          op_recip_select[lane][knot] <= term_line[2] && control_read.b_recip && control_read.knot == 1'(knot);
+        end
       end
 
       op_active <= control_read.active & {LANES{term_line[2]}};
       op_valid <= term_line[2];
       op_first <= term_line[2] && control_read.first;
       op_last <= term_line[2] && control_read.last;
-      op_neg <= term_line[2] && control_read.neg;
-      op_a_local <= term_line[2] && control_read.a_local;
-      op_table <= control_read.cross_table;
       op_k <= control_read.k;
       op_knot <= control_read.knot;
-      op_b_recip <= term_line[2] && control_read.b_recip;
       op_capt <= term_line[2] && control_read.capt;
       recip_valid <= recip_line[2];
       recip_knot <= control_read.knot;
@@ -1087,6 +1140,37 @@ module fdu_seq
     end
   end
 
+  // Lanes with a writeback at edge 6, as the lanes' wb_valid, so that the V write selects
+  // reach the crossbar as registers
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      for (int stage = 0; stage < 4; stage++) begin
+        writeback_line[stage] <= '0;
+      end
+    end else begin
+      writeback_line[0] <= op_active & {LANES{op_last}};
+      for (int stage = 1; stage < 4; stage++) begin
+        writeback_line[stage] <= writeback_line[stage-1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int select = 0; select < 4; select++) begin
+        v_select_next[lane][select] = destination_last.v && writeback_line[3][lane] && v_lane_element[lane][1:0] == 2'(select);
+      end
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        v_half_next[bank][half] = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          v_half_next[bank][half] = v_half_next[bank][half] | v_select_next[lane][2*bank+half];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     dest_la <= destination_last.la;
     dest_la_addr <= destination_last.la_addr;
@@ -1101,10 +1185,10 @@ module fdu_seq
       dest_v_addr[1] <= v_second_pair[9:2];
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int select = 0; select < 4; select++) begin
-        dest_v_select[lane][select] <= destination_last.v && v_lane_element[lane][1:0] == 2'(select);
-      end
+      dest_v_select[lane] <= v_select_next[lane];
     end
+    dest_v_half[0] <= v_half_next[0];
+    dest_v_half[1] <= v_half_next[1];
   end
 
   // ASSERTIONS

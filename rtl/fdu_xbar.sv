@@ -39,6 +39,7 @@ module fdu_xbar
   input  logic dest_la_half,
   input  logic [7:0] dest_v_addr [2],
   input  logic [3:0] dest_v_select [LANES],
+  input  logic [1:0] dest_v_half [2],
   input  logic dest_res,
   input  logic [7:0] dest_res_addr,
 
@@ -141,19 +142,19 @@ module fdu_xbar
   end
 
   // V BANKS
-  // The lanes of a round are merged into at most one word per bank.
+  // The lanes of a round are merged into at most one word per bank. The sequencer registers
+  // the selects already qualified by the lanes' writeback, so no lane flag enters this logic.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      v_p_half[bank] = 2'b00;
+      v_p_half[bank] = dest_v_half[bank];
       v_p_wdata[bank] = 48'd0;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int half = 0; half < 2; half++) begin
-          v_hit[bank][lane][half] = wb_valid[lane] && dest_v_select[lane][2*bank+half];
-          v_p_half[bank][half] = v_p_half[bank][half] || v_hit[bank][lane][half];
+          v_hit[bank][lane][half] = dest_v_select[lane][2*bank+half];
           v_p_wdata[bank][24*half +: 24] = v_p_wdata[bank][24*half +: 24] | (wb_value[lane] & {24{v_hit[bank][lane][half]}});
         end
       end
-      v_write[bank] = v_p_half[bank] != 2'b00;
+      v_write[bank] = dest_v_half[bank] != 2'b00;
       v_p_req[bank] = v_read[bank] || v_write[bank];
       v_p_we[bank] = v_write[bank];
       v_p_addr[bank] = v_write[bank] ? dest_v_addr[bank] : v_read_addr[bank];
@@ -170,6 +171,10 @@ module fdu_xbar
   la_read_write_apart: assert property (@(posedge clk) disable iff (rst) read_hold || (la_read & la_write) == '0);
   v_read_write_apart: assert property (@(posedge clk) disable iff (rst) read_hold || (v_read & v_write) == 2'b00);
 
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_v_select_check
+    v_select_with_writeback: assert property (@(posedge clk) disable iff (rst) dest_v_select[lane] == 4'd0 || wb_valid[lane]);
+  end
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_v_half_check
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic [LANES-1:0] writers;
@@ -177,6 +182,7 @@ module fdu_xbar
         assign writers[lane] = v_hit[bank][lane][half];
       end
       v_half_single_writer: assert property (@(posedge clk) disable iff (rst) $countones(writers) <= 1);
+      v_half_matches_selects: assert property (@(posedge clk) disable iff (rst) dest_v_half[bank][half] == (writers != '0));
     end
   end
 

@@ -78,6 +78,14 @@ module fdu_xform #(
     return 3 * (x_row - 3) + x_col - 3;
   endfunction
 
+  function automatic logic [47:0] csa_sum(logic [47:0] x, logic [47:0] y, logic [47:0] z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [47:0] csa_carry(logic [47:0] x, logic [47:0] y, logic [47:0] z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
   logic unit_clk;
   phase_t phase_q;
 
@@ -130,6 +138,11 @@ module fdu_xform #(
 
   // WRITE REQUESTS
   logic [LANES-1:0] lx_pending_q;
+  logic             lx_load;
+  logic [4:0]       lx_load_step;
+  logic [11:0]      lx_column_q;
+  logic [7:0]       lx_addr_q;
+  logic [47:0]      lx_wdata_q [LANES];
   logic             lx_step_done;
   logic             v_write;
   logic             v_write_done;
@@ -140,8 +153,13 @@ module fdu_xform #(
   assign v_write_done = v_write & v_grant[0];
   assign lx_word = (slot_q ? 8'h60 : 8'h00) + {2'b00, joint_q, 3'b000} + {3'b000, joint_q, 2'b00};
 
+  // The address register loads the next column together with the request bits. A bank's data
+  // register loads it once that bank has no request left in the current column.
+  assign lx_load = ((phase_q == PHASE_WAIT) && slot_free)
+                 || ((phase_q == PHASE_WRITE) && (step_q != 5'd12) && lx_step_done);
+  assign lx_load_step = (phase_q == PHASE_WAIT) ? 5'd0 : step_q + 5'd1;
   assign lx_req = lx_pending_q;
-  assign lx_addr = lx_word + {3'd0, step_q};
+  assign lx_addr = lx_addr_q;
 
   assign v_req = (load_issue & ~load_stage) ? (load_bank ? 2'b10 : 2'b01) : {1'b0, v_write};
   assign v_we = v_write;
@@ -297,21 +315,41 @@ module fdu_xform #(
   logic [23:0] arrived_stage;
   logic [47:0] arrived_word;
   logic [3:0]  arrived_index;
-  logic [4:0]  arrived_element;
-  logic        arrived_pair;
+  logic [3:0]  coming_index;
+  logic [4:0]  coming_element;
+  logic        coming_pair;
+  logic        coming_word;
+  logic [17:0] load_low_q;
+  logic [17:0] load_high_q;
   logic        writeback;
-  logic [4:0]  writeback_index;
+  logic [17:0] writeback_select;
   logic [23:0] writeback_value;
   logic        writeback_q;
-  logic [4:0]  writeback_index_q;
+  logic [17:0] writeback_select_q;
   logic [23:0] writeback_value_q;
 
   assign arrived_stage = stage_rdata[half_q];
   assign arrived_word = v_rdata[tag_bank_q[2]];
   assign arrived_index = tag_index_q[2];
-  assign arrived_element = (arrived_index < 4'd5) ? {arrived_index, 1'b0}
-                                                  : 5'({arrived_index - 4'd5, 1'b0} + 5'd9);
-  assign arrived_pair = (arrived_index != 4'd4) && (arrived_index != 4'd9);
+
+  // Entry selects of a vector-store word are decoded one cycle before it arrives
+  assign coming_index = tag_index_q[1];
+  assign coming_element = (coming_index < 4'd5) ? {coming_index, 1'b0}
+                                                : 5'({coming_index - 4'd5, 1'b0} + 5'd9);
+  assign coming_pair = (coming_index != 4'd4) && (coming_index != 4'd9);
+  assign coming_word = tag_valid_q[1] && !tag_stage_q[1];
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      load_low_q <= '0;
+      load_high_q <= '0;
+    end else begin
+      for (int index = 0; index < 18; index++) begin
+        load_low_q[index] <= coming_word && coming_element == 5'(index);
+        load_high_q[index] <= coming_word && coming_pair && coming_element + 5'd1 == 5'(index);
+      end
+    end
+  end
 
   always_ff @(posedge unit_clk) begin
     if (tag_valid_q[2] && tag_stage_q[2]) begin
@@ -326,11 +364,11 @@ module fdu_xform #(
 
   always_ff @(posedge unit_clk) begin
     for (int index = 0; index < 18; index++) begin
-      if (tag_valid_q[2] && !tag_stage_q[2] && arrived_element == 5'(index)) begin
+      if (load_low_q[index]) begin
         element_q[index] <= arrived_word[23:0];
-      end else if (tag_valid_q[2] && !tag_stage_q[2] && arrived_pair && arrived_element + 5'd1 == 5'(index)) begin
+      end else if (load_high_q[index]) begin
         element_q[index] <= arrived_word[47:24];
-      end else if (writeback && writeback_index == 5'(index)) begin
+      end else if (writeback && writeback_select[index]) begin
         element_q[index] <= writeback_value;
       end
     end
@@ -389,13 +427,17 @@ module fdu_xform #(
   end
 
   // OPERANDS
+  // A is cos or sin, held as radix-4 Booth digits so that no decode sits in the multiply stage
   logic        op_valid_q;
   logic        op_last_q;
   logic        op_neg_q;
   logic [4:0]  op_dest_q;
-  logic [23:0] op_a_q;
+  logic [11:0] op_one_q;
+  logic [11:0] op_two_q;
+  logic [11:0] op_negative_q;
   logic [23:0] op_b_q;
   logic [23:0] selected_element;
+  logic [24:0] booth_bits;
 
   always_comb begin
     selected_element = 24'd0;
@@ -404,62 +446,126 @@ module fdu_xform #(
     end
   end
 
+  assign booth_bits = {issue_sin_q ? sin_q : cos_q, 1'b0};
+
   always_ff @(posedge unit_clk) begin
     op_last_q <= issue_last_q;
     op_neg_q <= issue_neg_q;
     op_dest_q <= issue_dest_q;
-    op_a_q <= issue_sin_q ? sin_q : cos_q;
     op_b_q <= selected_element;
+    for (int digit = 0; digit < 12; digit++) begin
+      op_one_q[digit] <= booth_bits[2 * digit + 1] ^ booth_bits[2 * digit];
+      op_two_q[digit] <= (booth_bits[2 * digit + 2] & ~booth_bits[2 * digit + 1] & ~booth_bits[2 * digit])
+                       | (~booth_bits[2 * digit + 2] & booth_bits[2 * digit + 1] & booth_bits[2 * digit]);
+      op_negative_q[digit] <= booth_bits[2 * digit + 2];
+    end
   end
 
   // MULTIPLY
-  // Three stages: four 24x6 products, two partial sums, then the product shifted to the term.
-  logic        m1_valid_q;
-  logic        m1_last_q;
-  logic        m1_neg_q;
-  logic [4:0]  m1_dest_q;
-  logic [29:0] partial_q [4];
+  // Booth rows of B reduced by a carry-save tree to two rows. The first term of an output also
+  // adds 2^14, which is the writeback's rounding constant 64 after the shift by 8.
+  logic [47:0] booth_rows [13];
+  logic [47:0] tree_level1 [9];
+  logic [47:0] tree_level2 [6];
+  logic [47:0] tree_level3 [4];
+  logic [47:0] tree_level4 [3];
+  logic [47:0] tree_sum;
+  logic [47:0] tree_carry;
 
-  logic        m2_valid_q;
-  logic        m2_last_q;
-  logic        m2_neg_q;
-  logic [4:0]  m2_dest_q;
-  logic [35:0] sum_low_q;
-  logic [35:0] sum_high_q;
+  always_comb begin
+    logic [47:0] magnitude;
+    for (int digit = 0; digit < 12; digit++) begin
+      magnitude = ({48{op_one_q[digit]}} & 48'($signed(op_b_q)))
+                | ({48{op_two_q[digit]}} & (48'($signed(op_b_q)) << 1));
+      booth_rows[digit] = (magnitude ^ {48{op_negative_q[digit]}}) << (2 * digit);
+      if (digit > 0) begin
+        booth_rows[digit][2 * digit - 2] = op_negative_q[digit - 1];
+      end
+    end
+    booth_rows[12] = {25'd0, op_negative_q[11], 7'd0, !op_last_q, 14'd0};
+  end
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      tree_level1[2 * group] = csa_sum(booth_rows[3 * group], booth_rows[3 * group + 1], booth_rows[3 * group + 2]);
+      tree_level1[2 * group + 1] = csa_carry(booth_rows[3 * group], booth_rows[3 * group + 1], booth_rows[3 * group + 2]);
+    end
+    tree_level1[8] = booth_rows[12];
+    for (int group = 0; group < 3; group++) begin
+      tree_level2[2 * group] = csa_sum(tree_level1[3 * group], tree_level1[3 * group + 1], tree_level1[3 * group + 2]);
+      tree_level2[2 * group + 1] = csa_carry(tree_level1[3 * group], tree_level1[3 * group + 1], tree_level1[3 * group + 2]);
+    end
+    for (int group = 0; group < 2; group++) begin
+      tree_level3[2 * group] = csa_sum(tree_level2[3 * group], tree_level2[3 * group + 1], tree_level2[3 * group + 2]);
+      tree_level3[2 * group + 1] = csa_carry(tree_level2[3 * group], tree_level2[3 * group + 1], tree_level2[3 * group + 2]);
+    end
+    tree_level4[0] = csa_sum(tree_level3[0], tree_level3[1], tree_level3[2]);
+    tree_level4[1] = csa_carry(tree_level3[0], tree_level3[1], tree_level3[2]);
+    tree_level4[2] = tree_level3[3];
+    tree_sum = csa_sum(tree_level4[0], tree_level4[1], tree_level4[2]);
+    tree_carry = csa_carry(tree_level4[0], tree_level4[1], tree_level4[2]);
+  end
+
+  logic        product_valid_q;
+  logic        product_last_q;
+  logic        product_neg_q;
+  logic [4:0]  product_dest_q;
+  logic [47:0] product_sum_q;
+  logic [47:0] product_carry_q;
+
+  always_ff @(posedge unit_clk) begin
+    product_last_q <= op_last_q;
+    product_neg_q <= op_neg_q;
+    product_dest_q <= op_dest_q;
+    product_sum_q <= tree_sum;
+    product_carry_q <= tree_carry;
+  end
+
+  // TERM
+  // The two rows are added in three 16-bit parts, the upper two with and without a carry in.
+  // The next stage selects by the carries. A negated term is its complement here and the carry
+  // into the sum.
+  logic        split_valid_q;
+  logic        split_last_q;
+  logic        split_neg_q;
+  logic [4:0]  split_dest_q;
+  logic [7:0]  split_low_q;
+  logic        split_carry_q;
+  logic [16:0] split_middle_q [2];
+  logic [15:0] split_high_q [2];
+  logic [16:0] part_low;
 
   logic        term_valid_q;
   logic        term_last_q;
-  logic        term_carry_q;
+  logic        term_neg_q;
   logic [4:0]  term_dest_q;
   logic [39:0] term_q;
-  logic [47:0] product;
+  logic [16:0] term_middle;
+  logic [15:0] term_high;
+
+  assign part_low = {1'b0, product_sum_q[15:0]} + {1'b0, product_carry_q[15:0]};
+  assign term_middle = split_middle_q[split_carry_q];
+  assign term_high = split_high_q[term_middle[16]];
 
   always_ff @(posedge unit_clk) begin
-    m1_last_q <= op_last_q;
-    m1_neg_q <= op_neg_q;
-    m1_dest_q <= op_dest_q;
-    for (int chunk = 0; chunk < 3; chunk++) begin
-      partial_q[chunk] <= 30'($signed(op_a_q) * $signed({1'b0, op_b_q[6 * chunk +: 6]}));
+    split_last_q <= product_last_q;
+    split_neg_q <= product_neg_q;
+    split_dest_q <= product_dest_q;
+    split_low_q <= part_low[15:8];
+    split_carry_q <= part_low[16];
+    for (int carry = 0; carry < 2; carry++) begin
+      split_middle_q[carry] <= {1'b0, product_sum_q[31:16]} + {1'b0, product_carry_q[31:16]} + 17'(carry);
+      split_high_q[carry] <= product_sum_q[47:32] + product_carry_q[47:32] + 16'(carry);
     end
-    partial_q[3] <= 30'($signed(op_a_q) * $signed(op_b_q[23:18]));
 
-    m2_last_q <= m1_last_q;
-    m2_neg_q <= m1_neg_q;
-    m2_dest_q <= m1_dest_q;
-    sum_low_q <= {{6{partial_q[0][29]}}, partial_q[0]} + {partial_q[1], 6'd0};
-    sum_high_q <= {{6{partial_q[2][29]}}, partial_q[2]} + {partial_q[3], 6'd0};
-
-    term_last_q <= m2_last_q;
-    term_dest_q <= m2_dest_q;
-    term_q <= product[47:8] ^ {40{m2_neg_q}};
-    term_carry_q <= m2_neg_q;
+    term_last_q <= split_last_q;
+    term_dest_q <= split_dest_q;
+    term_q <= {term_high, term_middle[15:0], split_low_q} ^ {40{split_neg_q}};
+    term_neg_q <= split_neg_q;
   end
 
-  // A negated term is its complement here and the carry into the sum
-  assign product = {{12{sum_low_q[35]}}, sum_low_q} + {sum_high_q, 12'd0};
-
   // SUM OF TWO TERMS
-  // The 41-bit sum is split at bit 20 over two stages.
+  // The 41-bit sum is split at bit 20 over two stages. It already holds the rounding constant.
   logic        low_valid_q;
   logic [4:0]  low_dest_q;
   logic [39:0] first_term_q;
@@ -467,64 +573,58 @@ module fdu_xform #(
   logic [19:0] high_first_q;
   logic [19:0] high_second_q;
 
-  logic        acc_valid_q;
-  logic        acc_sat_q;
-  logic [4:0]  acc_dest_q;
-  logic [39:0] acc_q;
+  logic        total_valid_q;
+  logic [4:0]  total_dest_q;
+  logic [40:0] total_q;
   logic [20:0] high_sum;
-  logic        acc_clip;
 
   always_ff @(posedge unit_clk) begin
     if (term_valid_q && !term_last_q) begin
       first_term_q <= term_q;
     end
     low_dest_q <= term_dest_q;
-    low_sum_q <= {1'b0, first_term_q[19:0]} + {1'b0, term_q[19:0]} + {20'd0, term_carry_q};
+    low_sum_q <= {1'b0, first_term_q[19:0]} + {1'b0, term_q[19:0]} + {20'd0, term_neg_q};
     high_first_q <= first_term_q[39:20];
     high_second_q <= term_q[39:20];
   end
 
   assign high_sum = {high_first_q[19], high_first_q} + {high_second_q[19], high_second_q}
                   + {20'd0, low_sum_q[20]};
-  assign acc_clip = high_sum[20] != high_sum[19];
 
   always_ff @(posedge unit_clk) begin
-    acc_dest_q <= low_dest_q;
-    acc_sat_q <= acc_clip;
-    acc_q <= acc_clip ? {high_sum[20], {39{~high_sum[20]}}} : {high_sum[19:0], low_sum_q[19:0]};
+    total_dest_q <= low_dest_q;
+    total_q <= {high_sum, low_sum_q[19:0]};
   end
 
   // PIPELINE VALID
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       op_valid_q <= 1'b0;
-      m1_valid_q <= 1'b0;
-      m2_valid_q <= 1'b0;
+      product_valid_q <= 1'b0;
+      split_valid_q <= 1'b0;
       term_valid_q <= 1'b0;
       low_valid_q <= 1'b0;
-      acc_valid_q <= 1'b0;
+      total_valid_q <= 1'b0;
     end else begin
       op_valid_q <= issue_valid_q;
-      m1_valid_q <= op_valid_q;
-      m2_valid_q <= m1_valid_q;
-      term_valid_q <= m2_valid_q;
+      product_valid_q <= op_valid_q;
+      split_valid_q <= product_valid_q;
+      term_valid_q <= split_valid_q;
       low_valid_q <= term_valid_q & term_last_q;
-      acc_valid_q <= low_valid_q;
+      total_valid_q <= low_valid_q;
     end
   end
 
-  assign pipe_busy = issue_valid_q | op_valid_q | m1_valid_q | m2_valid_q | term_valid_q
-                   | low_valid_q | acc_valid_q | writeback_q;
+  assign pipe_busy = issue_valid_q | op_valid_q | product_valid_q | split_valid_q | term_valid_q
+                   | low_valid_q | total_valid_q | writeback_q;
 
   // WRITEBACK
-  // Rounding is registered on its own so that the adder and the clip stay out of the register
-  // file's write path.
-  logic [40:0] rounded;
+  // Both terms are at most 2^38 in magnitude, so the 41-bit sum is exact. A sum beyond 40 bits
+  // also clips here, so one clip stands for the accumulator's and the rounding's.
   logic [33:0] shifted;
   logic        round_clip;
 
-  assign rounded = {acc_q[39], acc_q} + 41'd64;
-  assign shifted = rounded[40:7];
+  assign shifted = total_q[40:7];
   assign round_clip = shifted[33:23] != {11{shifted[23]}};
 
   always_ff @(posedge unit_clk) begin
@@ -532,18 +632,20 @@ module fdu_xform #(
       writeback_q <= 1'b0;
       sat_flag <= 1'b0;
     end else begin
-      writeback_q <= acc_valid_q;
-      sat_flag <= acc_valid_q & (acc_sat_q | round_clip);
+      writeback_q <= total_valid_q;
+      sat_flag <= total_valid_q & round_clip;
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    writeback_index_q <= acc_dest_q;
+    for (int index = 0; index < 18; index++) begin
+      writeback_select_q[index] <= total_dest_q == 5'(index);
+    end
     writeback_value_q <= round_clip ? {shifted[33], {23{~shifted[33]}}} : shifted[23:0];
   end
 
   assign writeback = writeback_q;
-  assign writeback_index = writeback_index_q;
+  assign writeback_select = writeback_select_q;
   assign writeback_value = writeback_value_q;
 
   // COLUMN DATA
@@ -558,20 +660,46 @@ module fdu_xform #(
     element_or_zero[ZERO_INDEX] = 24'd0;
   end
 
+  // One-hot form of lx_load_step, zero past the last column
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      lx_column_q <= 12'd1;
+    end else if (phase_q == PHASE_WRITE) begin
+      if (lx_load) begin
+        lx_column_q <= lx_column_q << 1;
+      end
+    end else if (lx_load) begin
+      lx_column_q <= 12'd2;
+    end else begin
+      lx_column_q <= 12'd1;
+    end
+  end
+
   always_comb begin
     for (int row_number = 0; row_number < ROWS; row_number++) begin
       row_value[row_number] = 24'd0;
       for (int step = 0; step < 12; step++) begin
-        if (step_q == 5'(step)) begin
-          row_value[row_number] = element_or_zero[element_index(row_number, step)];
-        end
+        row_value[row_number] = row_value[row_number]
+                              | (element_or_zero[element_index(row_number, step)] & {24{lx_column_q[step]}});
       end
     end
   end
 
-  for (genvar bank = 0; bank < LANES; bank++) begin : g_bank_data
-    assign lx_wdata[bank] = {row_value[bank + LANES], row_value[bank]};
+  column_one_hot: assert property (@(posedge clk) disable iff (rst)
+    (phase_q != PHASE_WRITE) || (step_q == 5'd12) || (lx_column_q == 12'(13'd1 << (step_q + 5'd1))));
+
+  always_ff @(posedge unit_clk) begin
+    if (lx_load) begin
+      lx_addr_q <= lx_word + {3'd0, lx_load_step};
+    end
+    for (int bank = 0; bank < LANES; bank++) begin
+      if (!lx_pending_q[bank] || lx_grant[bank]) begin
+        lx_wdata_q[bank] <= {row_value[bank + LANES], row_value[bank]};
+      end
+    end
   end
+
+  assign lx_wdata = lx_wdata_q;
 
   assign v_wdata = {torque_q, rate_q};
 

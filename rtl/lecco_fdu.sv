@@ -169,13 +169,12 @@ module lecco_fdu #(
   logic               op_first;
   logic               op_last;
   logic [LANES-1:0]   op_active;
-  logic               op_neg;
-  logic               op_a_local;
-  logic               op_table;
-  logic [2:0]         op_o [LANES];
+  logic [LANES-1:0]   op_negate;
+  logic [LANES-1:0]   op_a_local;
+  logic [11:0]        op_local_select [LANES];
+  logic [1:0]         op_recip_select [LANES];
   logic [2:0]         op_k;
   logic               op_knot;
-  logic               op_b_recip;
   logic               op_capt;
   logic [23:0]        op_a [LANES];
   logic [23:0]        op_b;
@@ -193,6 +192,7 @@ module lecco_fdu #(
   logic               dest_la_half;
   logic [7:0]         dest_v_addr [2];
   logic [3:0]         dest_v_select [LANES];
+  logic [1:0]         dest_v_half [2];
   logic               dest_res;
   logic [7:0]         dest_res_addr;
 
@@ -332,13 +332,12 @@ module lecco_fdu #(
     .op_first          (op_first),
     .op_last           (op_last),
     .op_active         (op_active),
-    .op_neg            (op_neg),
+    .op_negate         (op_negate),
     .op_a_local        (op_a_local),
-    .op_table          (op_table),
-    .op_o              (op_o),
+    .op_local_select   (op_local_select),
+    .op_recip_select   (op_recip_select),
     .op_k              (op_k),
     .op_knot           (op_knot),
-    .op_b_recip        (op_b_recip),
     .op_capt           (op_capt),
     .recip_valid       (recip_valid),
     .recip_knot        (recip_knot),
@@ -348,6 +347,7 @@ module lecco_fdu #(
     .dest_la_half      (dest_la_half),
     .dest_v_addr       (dest_v_addr),
     .dest_v_select     (dest_v_select),
+    .dest_v_half       (dest_v_half),
     .dest_res          (dest_res),
     .dest_res_addr     (dest_res_addr),
     .recip_loaded      (recip_loaded),
@@ -385,6 +385,7 @@ module lecco_fdu #(
     .dest_la_half  (dest_la_half),
     .dest_v_addr   (dest_v_addr),
     .dest_v_select (dest_v_select),
+    .dest_v_half   (dest_v_half),
     .dest_res      (dest_res),
     .dest_res_addr (dest_res_addr),
     .sat_flag      (sweep_sat_flag),
@@ -418,13 +419,12 @@ module lecco_fdu #(
       .op_first        (op_first),
       .op_last         (op_last),
       .op_active       (op_active[lane]),
-      .op_neg          (op_neg),
-      .op_a_local      (op_a_local),
-      .op_table        (op_table),
-      .op_o            (op_o[lane]),
+      .op_negate       (op_negate[lane]),
+      .op_a_local      (op_a_local[lane]),
+      .op_local_select (op_local_select[lane]),
+      .op_recip_select (op_recip_select[lane]),
       .op_k            (op_k),
       .op_knot         (op_knot),
-      .op_b_recip      (op_b_recip),
       .op_capt         (op_capt),
       .op_a            (op_a[lane]),
       .op_b            (op_b),

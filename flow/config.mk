@@ -1,0 +1,80 @@
+LECCO_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+LECCO_FLOW := $(LECCO_ROOT)/flow
+DESIGN_JSON ?= $(LECCO_ROOT)/design.json
+
+# DESIGN
+export PLATFORM = ihp-sg13g2
+export DESIGN_NICKNAME = lecco_fdu
+export DESIGN_NAME := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])")
+export VERILOG_FILES := $(shell python3 -c "import json, os; print(' '.join(os.path.join('$(LECCO_ROOT)', name) for name in json.load(open('$(DESIGN_JSON)'))['files']))")
+export SDC_FILE = $(LECCO_ROOT)/constraints/func.sdc
+
+# SRAM MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# CORNERS
+# Synthesis maps against the slow corner, which is the setup corner of sign-off.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+# ABC maps for stepping B (7.13 ns) while the SDC holds the base period of 7.40 ns.
+export ABC_CLOCK_PERIOD_IN_PS = 7130
+# ABC's speed script: at placement it left WNS -1.71 ns and TNS -65 ns where the area script
+# left -2.31 ns and -325 ns, for about the same cell count (runs/place-trial.rst).
+export ABC_AREA = 0
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Core of 4605 sites by 389 rows (2210.40 x 1470.42 um), about 3:2 with the long side north, for
+# 1.03 mm2 of macros and an estimated 0.70 mm2 of cells after scan, tree and repair at 52%.
+export CORE_AREA = 10.08 11.34 2220.48 1481.76
+export DIE_AREA = 0 0 2230.56 1493.10
+export MAKE_TRACKS = $(LECCO_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(LECCO_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# PINS
+# Pins are placed by script during the floorplan, so the pad views of the platform stay out.
+export FOOTPRINT_TCL = $(LECCO_FLOW)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+
+# SCAN
+export POST_FLOORPLAN_TCL = $(LECCO_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(LECCO_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+
+# MACROS AND GRID
+export MACRO_PLACEMENT_TCL = $(LECCO_FLOW)/macros.tcl
+export PDN_TCL = $(LECCO_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# REPAIR
+# Setup is repaired with 0.2 ns of margin so that the later 7.13 ns stepping starts from positive slack.
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.05
+export POST_RESIZE_TCL = $(LECCO_FLOW)/repair_place.tcl
+# The flow drops SETUP_SLACK_MARGIN in the placement stage, so the resize hook reads this copy.
+export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LECCO_FLOW)/post_cts.tcl
+# SDC_FILE is unset by the tree stage, so the tree hook reads the SDC under this name.
+export LECCO_SDC = $(SDC_FILE)

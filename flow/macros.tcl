@@ -1,0 +1,100 @@
+# SRAM wrapper instances, found by their macro master
+proc find_macro { wrapper } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] && [string match "${wrapper}?u_macro" [$inst getName]] } {
+      return $inst
+    }
+  }
+  utl::error FLW 511 "No macro under $wrapper"
+}
+
+proc place_at { inst x y orientation } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  place_macro -macro_name [$inst getName] -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc blockage { x1 y1 x2 y2 soft } {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x1 $y1 $x2 $y2]
+  if { $soft } {
+    $blockage setSoft
+  }
+}
+
+# Stack one column from the north core edge. A pair shares an 80 um pin channel (upper macro R0 with
+# its pins down, lower macro MX with its pins up); the channel opens toward the centre under a soft
+# blockage at its mouth. Back-to-back macros stand one halo apart under a hard blockage. Macros sit
+# on the row grid and on the 0.48 um track grid, so the east column may stand up to one track
+# inside the core edge.
+proc place_column { side entries } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set halo [expr { 40 * [$block getDbUnitsPerMicron] }]
+  set bottom [expr { [$core yMax] + $halo }]
+  set bottom_width 0
+  foreach entry $entries {
+    set upper [find_macro [lindex $entry 0]]
+    set upper_width [[$upper getMaster] getWidth]
+    set y [snap_to_row [expr { $bottom - $halo - [[$upper getMaster] getHeight] }]]
+    place_at $upper [column_x $side $upper_width] $y R0
+
+    # Back-to-back gap above
+    if { $bottom <= [$core yMax] } {
+      set gap_width [expr { max($bottom_width, $upper_width) }]
+      set gap_top [expr { $y + [[$upper getMaster] getHeight] }]
+      blockage [column_x $side $gap_width] $gap_top [expr { [column_x $side $gap_width] + $gap_width }] $bottom 0
+    }
+
+    set channel_top $y
+    set bottom_width $upper_width
+    if { [llength $entry] == 2 } {
+      set lower [find_macro [lindex $entry 1]]
+      set bottom_width [[$lower getMaster] getWidth]
+      set y [snap_to_row [expr { $y - 2 * $halo - [[$lower getMaster] getHeight] }]]
+      place_at $lower [column_x $side $bottom_width] $y MX
+      set channel_bottom [expr { $y + [[$lower getMaster] getHeight] }]
+    } else {
+      set channel_bottom [expr { $y - $halo }]
+    }
+    set bottom $y
+
+    # Channel mouth
+    set inner_width [expr { min($upper_width, $bottom_width) }]
+    set mouth [expr { $side eq "west" ? [$core xMin] + $inner_width : [$core xMax] - $inner_width }]
+    blockage [expr { $mouth - $halo }] $channel_bottom [expr { $mouth + $halo }] $channel_top 1
+  }
+}
+
+# Left edge of a macro of this width at the column's core edge, on the track grid
+proc column_x { side width } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set track [[[lindex [$block getRows] 0] getSite] getWidth]
+  return [expr { $side eq "west" ? [$core xMin] : ([$core xMax] - $width) / $track * $track }]
+}
+
+# Nearest row boundary at or below y
+proc snap_to_row { y } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  return [expr { [$core yMin] + ($y - [$core yMin]) / $row_height * $row_height }]
+}
+
+# WEST COLUMN
+# Staging next to ingress at the north edge, then the banks of lanes 0 and 1.
+place_column west {
+  {u_stage0 u_stage1}
+  {u_bank_lx0 u_bank_la0}
+  {u_bank_lx1 u_bank_la1}
+}
+
+# EAST COLUMN
+# Results next to egress at the north edge, then the banks of lanes 2 and 3 and the second vector bank.
+place_column east {
+  {u_results u_bank_v0}
+  {u_bank_lx2 u_bank_la2}
+  {u_bank_lx3 u_bank_la3}
+  {u_bank_v1}
+}
