@@ -1,0 +1,13 @@
+# Runs
+
+One row per run that decided something. Setup figures are at the slow corner (1.08 V, 125 C) with
+5% derate and 0.22 ns uncertainty, ideal clock, placement parasitics, at the base period of
+7.40 ns unless marked. Cells are after synthesis, without ABC's buffers and ties. Utilization is
+standard cells and macros over the core. Overflow and DRC need global and detailed routing; a dash
+means the stage was not reached.
+
+| Run | Commit | Stage reached | WNS (ns) | TNS (ns) | Hold | Overflow | DRC | Logic cells | Area (util.) | Record |
+|---|---|---|---|---|---|---|---|---|---|---|
+| place-base | 7fccdad (flow files as of 21:40, committed later in 8810b49 with changes) | detailed placement | -2.31 | -324.7 | not judged before the tree | - | - | 47,508 | 1.895 mm2 (58%) | place-trial.rst |
+| place-speed | 7fccdad, `ABC_AREA=0` on the command line | detailed placement | -1.71 | -65.4 | not judged | - | - | 48,277 | 1.971 mm2 (61%) | place-trial.rst |
+| place-fix2 | 8810b49 | detailed placement | -1.13 | -15.1 | not judged | see place-trial.rst | - | 46,298 | 1.934 mm2 (60%) | place-trial.rst |
