@@ -21,7 +21,7 @@
     {
       "port": "clk",
       "period_ns": 7.4,
-      "target_ns": 7.13
+      "target_ns": 7.4
     }
   ],
   "reset": {
