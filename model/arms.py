@@ -62,6 +62,7 @@ class Arm:
     tree_offsets: list
     base_acceleration: tuple = (0.0, 0.0, 0.0, 0.0, 0.0, GRAVITY)
     inertia_overrides: dict = field(default_factory=dict)
+    translation_overrides: dict = field(default_factory=dict)
 
     @property
     def joints(self):
@@ -81,7 +82,11 @@ class Arm:
 
     def tree_translation_fixed(self, joint):
         translation = -self.tree_rotations[joint] @ skew(self.tree_offsets[joint])
-        return [[to_fixed(translation[row][column]) for column in range(3)] for row in range(3)]
+        fixed = [[to_fixed(translation[row][column]) for column in range(3)] for row in range(3)]
+        for (override_joint, row, column), value in self.translation_overrides.items():
+            if override_joint == joint:
+                fixed[row][column] = value
+        return fixed
 
     def base_acceleration_fixed(self):
         return [to_fixed(value) for value in self.base_acceleration]

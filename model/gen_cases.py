@@ -4,12 +4,12 @@ from pathlib import Path
 import numpy as np
 
 from arms import (
-    REGISTER_INFO, REGISTER_JOINTS, REGISTER_KNOTS, REGISTER_RESERVED, REGISTER_STATUS, SPACE_REGISTER,
-    SPACE_V, TYPE_CONFIG_READ, TYPE_CONFIG_WRITE, TYPE_RESERVED, TYPE_STATE, config_data, config_image,
-    random_states, register_write, serial_arm, state_data, stationary_states,
+    GRAVITY, REGISTER_INFO, REGISTER_JOINTS, REGISTER_KNOTS, REGISTER_RESERVED, REGISTER_STATUS,
+    SPACE_REGISTER, SPACE_V, TYPE_CONFIG_READ, TYPE_CONFIG_WRITE, TYPE_RESERVED, TYPE_STATE, config_data,
+    config_image, random_states, register_write, rot_y, serial_arm, state_data, stationary_states,
 )
 from fdu_model import Device
-from fixed import to_fixed
+from fixed import ONE, to_fixed
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -154,6 +154,28 @@ def overflow_arm():
     return arm
 
 
+def boundary_arm():
+    """One joint; at 45 degrees the angular base acceleration gives a'_0[1] (lane 1) an accumulator
+    54 LSB below -256, which the writeback rounds up onto the limit without saturating."""
+    arm = serial_arm(1, seed=12)
+    arm.base_acceleration = (5932519 / ONE, -181.0, 0.0, 0.0, 0.0, GRAVITY)
+    return arm
+
+
+def clip_arm():
+    """One joint with a full-scale last row of the tree translation and angular base acceleration,
+    so a'_0[5] (lane 1) clips at the negative accumulator limit and the next term is negative.
+    The coupling of I[5][2] carries that row into qdd_0."""
+    arm = serial_arm(1, seed=13)
+    arm.tree_rotations[0] = rot_y(0.5)
+    for column in range(3):
+        arm.translation_overrides[(0, 2, column)] = to_fixed(-255.0)
+    arm.inertia_overrides[(0, 5, 2)] = to_fixed(0.02)
+    arm.inertia_overrides[(0, 2, 5)] = to_fixed(0.02)
+    arm.base_acceleration = (255.0, 255.0, 255.0, -GRAVITY, 0.0, GRAVITY)
+    return arm
+
+
 def numeric():
     beats = []
     cases = [(pivot_arm(value), 2) for value in (-1, 0, 1)]
@@ -163,6 +185,15 @@ def numeric():
         beats += state(random_states(arm, knots, seed=6000 + index))
         beats += read_register(REGISTER_STATUS)
         beats += clear_status()
+    boundary = boundary_arm()
+    beats += configure(boundary, 1)
+    beats += state(stationary_states(boundary, 1, angle=np.pi / 4))
+    beats += read_register(REGISTER_STATUS)
+    clipped = clip_arm()
+    beats += configure(clipped, 1)
+    beats += state([[(ONE, 0, 0, to_fixed(20.0))]])
+    beats += read_register(REGISTER_STATUS)
+    beats += clear_status()
     still = serial_arm(4, seed=8)
     beats += configure(still, 4)
     beats += state(stationary_states(still, 4))

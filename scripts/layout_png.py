@@ -1,11 +1,15 @@
+import os
 import sys
+import tempfile
 
 import odb
 import klayout.db as kdb
 import klayout.lay as klay
 
-# USAGE: openroad -python -exit scripts/layout_png.py DATABASE.odb PICTURE.png
-database_path, picture_path = sys.argv[-2], sys.argv[-1]
+# USAGE: openroad -python -exit scripts/layout_png.py DATABASE.odb PICTURE.png [CONGESTION.rpt]
+arguments = [argument for argument in sys.argv[1:] if not argument.startswith("-")]
+database_path, picture_path = arguments[0], arguments[1]
+congestion_path = arguments[2] if len(arguments) > 2 else None
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -26,6 +30,7 @@ kinds = {
     "other": (6, 0x909090, 0),
     "blockage": (7, 0xe0a020, 9),
     "pin": (8, 0xd02020, 0),
+    "congestion": (9, 0xff0000, 0),
 }
 layers = {name: layout.layer(number, 0) for name, (number, _, _) in kinds.items()}
 
@@ -66,7 +71,20 @@ for term in block.getBTerms():
             area = box_of(pin_box).enlarged(kdb.Vector(2000, 2000))
             top.shapes(layers["pin"]).insert(area)
 
-gds_path = picture_path + ".gds"
+# GLOBAL-ROUTE OVERFLOW
+# Each overflowed tile of the router's congestion report is drawn enlarged, so that it shows at
+# the picture's scale.
+if congestion_path:
+    import re
+    pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    for line in open(congestion_path):
+        match = pattern.search(line)
+        if match:
+            x0, y0, x1, y1 = (float(value) * 1000 for value in match.groups())
+            tile = kdb.Box(int(x0), int(y0), int(x1), int(y1)).enlarged(kdb.Vector(6000, 6000))
+            top.shapes(layers["congestion"]).insert(tile)
+
+gds_path = os.path.join(tempfile.mkdtemp(), "picture.gds")
 layout.write(gds_path)
 
 view = klay.LayoutView()
