@@ -56,7 +56,8 @@ and the requirements.
      - medium
      - Saturation at every narrowing including the rounding; pivots below 2^-8 clamp to the largest
        reciprocal; sticky ``SAT`` and ``PIVOT`` flags; the model matches bit for bit.
-     - bench run ``numeric`` (pivots of -1, 0 and +1 LSB, an overflowing inertia)
+     - bench run ``numeric`` (pivots of -1, 0 and +1 LSB, an overflowing inertia, an accumulation
+       clipped at the negative limit with a further term, a writeback rounded onto ``0x800000``)
    * - 7
      - Framing is lost after a reset or a rejected packet, which shifts every later answer.
      - high

@@ -80,8 +80,24 @@ folded back.
      - 46,298
      - 60%
 
-What was not run or judged: clock tree, global and detailed routing (the global-route overflow of
-``place-fix2`` is being measured with ``make place-report``), hold (before the tree only the
+``make place-report`` on the ``place-fix2`` database (``scripts/place_report.tcl``) gives 63,159
+placed instances, 0.937 mm2 of cells and 0.997 mm2 of macros (59.5% of the core), WNS -1.127 ns and
+TNS -15.1 ns at 7.40 ns, and WNS -1.397 ns and TNS -28.6 ns at 7.13 ns. Global routing of the same
+database, with the flow's layer adjustments, ended after 50 extra iterations with congestion::
+
+    Metal3          359518        185645           51.64%             2 /  0 / 21
+    Metal4          509129        108149           21.24%             0 /  1 / 29
+    Metal5          663359        141581           21.34%             3 /  0 / 150
+    TopMetal1       122869          6683            5.44%             0 /  1 / 31
+    Total          1861167        536815           28.84%             5 /  2 / 231
+
+The overflow sits in the east column's pin channels at the ``LX2``/``LA2`` and ``LX3``/``LA3``
+pairs (``runs/congestion.png``), where lane 3's writeback and the builder's bank writes cross the
+channel mouth, as review finding 11 expected. It must be cleared before detailed routing: the
+lanes sit up to about 400 um south of their banks' rows, so their wires run along the channel, and
+placing the lanes level with their banks is the first change to try.
+
+What was not run or judged: clock tree, detailed routing, hold (before the tree only the
 ideal-clock figure exists), and the fast corner. Utilization at floorplan is 55 to 56%, above the
 52% start that the outline was sized for, because the design has 46,000 logic cells and 6,230
 flops against the plan's 32,000 and about 4,000; the outline is derived again at RTL freeze.

@@ -9,7 +9,7 @@ Tcl hooks.
 
 ![Placed lecco_fdu](runs/place.png)
 
-Placed database of run `place-fix2`: macros purple, lanes and reciprocal green, sequencer,
+Placed database of run `place-fix2` (commit 8810b49): macros purple, lanes and reciprocal green, sequencer,
 crossbar and transform builder orange, ingress and egress blue, other cells grey.
 
 **Status: trial netlist, placed, not signed off.** The RTL passes its testbench, coverage and
@@ -21,18 +21,25 @@ stepping-B ECO rounds are not run yet.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Testbench, 7 scenarios | all pass | 7 of 7 pass | `signoff --only lock,design,bench` | see runs/README.md |
-| Line / branch coverage | 90% / 90% | 98.0% / 96.2% | `signoff --only coverage` | 7fccdad |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | `signoff --only mutants` | 56db12f |
-| `bench_horizon_cycles` | at most 8,448 | 47,825 (first horizon alone 22,155) | bench `workload` | 7fccdad |
-| Setup WNS at placement, slow corner, 7.40 ns | within 5% (-0.37 ns) | see runs/README.md | `place-*` | see runs/README.md |
-| Cells after synthesis (logic, without buffers) | plan 32,000 | see runs/README.md | `place-*` | see runs/README.md |
-| Utilization after placement | 52% at floorplan | see runs/README.md | `place-*` | see runs/README.md |
-| Setup and hold, both modes, both corners, routed | 0 violations | not run | | |
+| Testbench, 7 scenarios | all pass | 7 of 7 pass, also with the RTL's assertions compiled in | `make ci` | 3db6fa2 |
+| Line / branch coverage | 90% / 90% | 98.3% / 97.2% | `signoff --only coverage` | 3db6fa2 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `signoff --only mutants` | 3db6fa2 |
+| `bench_horizon_cycles` | at most 8,448 | 47,825 (first horizon alone 22,155) | bench `workload` | 3db6fa2 |
+| Sweep cycles, 8 knots of 8 joints | servo period 8,448 | 20,917 | `model/gen_program.py` | 1c840ba |
+| Setup WNS / TNS at placement, slow corner, 7.40 ns | within 5% (-0.37 ns) | -1.13 ns / -15.1 ns | place-fix2 | 8810b49 |
+| Setup WNS / TNS at placement, slow corner, 7.13 ns | recorded | -1.40 ns / -28.6 ns | place-fix2 | 8810b49 |
+| Global-route overflow at placement | 0 | 231 | place-fix2 | 8810b49 |
+| Cells after synthesis, logic (without buffers and ties) | plan 32,000 | 46,298, with 6,228 flops; 63,159 placed instances | place-fix2 | 8810b49 |
+| Utilization, cells and macros over the core | 52% at the start | 57.2% at floorplan, 59.5% after placement | place-fix2 | 8810b49 |
+| Pivot reciprocal latency | at most 16 cycles | 16 cycles, RTL assertion in every run | `scripts/bench_assert.sh` | 3db6fa2 |
+| Setup and hold, both modes, both corners, routed | no violation | not run | | |
 | Static IR drop | 3% per rail | not run | | |
 | DRC / LVS | 0 / 0 | not run | | |
-| Pivot reciprocal latency | at most 16 cycles | 16 cycles (RTL assertion, every run) | `scripts/bench_assert.sh` | see runs/README.md |
 | Stepping B, instances touched | at most 1,000 | not run | | |
+
+Open: the horizon throughput (the sweep's lane organization), setup at placement (the lanes'
+accumulate loop, named in `runs/place-trial.rst`), global-route overflow in the east pin channels,
+and everything after placement. `signoff/pending` lists the misses.
 
 ## Tools
 
