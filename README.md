@@ -21,17 +21,17 @@ stepping-B ECO rounds are not run yet.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Testbench, 7 scenarios | all pass | 7 of 7 pass, also with the RTL's assertions compiled in | `make ci` | 3db6fa2 |
-| Line / branch coverage | 90% / 90% | 98.3% / 97.2% | `signoff --only coverage` | 3db6fa2 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `signoff --only mutants` | 3db6fa2 |
-| `bench_horizon_cycles` | at most 8,448 | 47,825 (first horizon alone 22,155) | bench `workload` | 3db6fa2 |
+| Testbench, 7 scenarios | all pass | 7 of 7 pass, also with the RTL's assertions compiled in | `make ci` | c605899 |
+| Line / branch coverage | 90% / 90% | 98.3% / 97.2% | `signoff --only coverage` | c605899 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `signoff --only mutants` | c605899 |
+| `bench_horizon_cycles` | at most 8,448 | 47,825 (first horizon alone 22,155) | bench `workload` | c605899 |
 | Sweep cycles, 8 knots of 8 joints | servo period 8,448 | 20,917 | `model/gen_program.py` | 1c840ba |
 | Setup WNS / TNS at placement, slow corner, 7.40 ns | within 5% (-0.37 ns) | -1.13 ns / -15.1 ns | place-fix2 | 8810b49 |
 | Setup WNS / TNS at placement, slow corner, 7.13 ns | recorded | -1.40 ns / -28.6 ns | place-fix2 | 8810b49 |
 | Global-route overflow at placement | 0 | 231 | place-fix2 | 8810b49 |
 | Cells after synthesis, logic (without buffers and ties) | plan 32,000 | 46,298, with 6,228 flops; 63,159 placed instances | place-fix2 | 8810b49 |
 | Utilization, cells and macros over the core | 52% at the start | 57.2% at floorplan, 59.5% after placement | place-fix2 | 8810b49 |
-| Pivot reciprocal latency | at most 16 cycles | 16 cycles, RTL assertion in every run | `scripts/bench_assert.sh` | 3db6fa2 |
+| Pivot reciprocal latency | at most 16 cycles | 16 cycles, RTL assertion in every run | `scripts/bench_assert.sh` | c605899 |
 | Setup and hold, both modes, both corners, routed | no violation | not run | | |
 | Static IR drop | 3% per rail | not run | | |
 | DRC / LVS | 0 / 0 | not run | | |
