@@ -232,16 +232,18 @@ module fdu_mac_lane #(
   logic [39:0] term;
   logic [39:0] term_q;
   logic term_carry_q;
-  logic term_first_q;
+  logic term_restart_q;
   logic term_last_q;
   logic term_active_q;
 
   assign term = product_sum_q + product_carry_q + 40'(product_low_carry_q);
 
+  // A cycle without a valid term registers a zero addend, so that the valid
+  // flag stays out of the accumulate loop.
   always_ff @(posedge gclk) begin
-    term_q <= term ^ {40{product_negate_q}};
-    term_carry_q <= product_negate_q;
-    term_first_q <= product_first_q;
+    term_q <= product_valid_q ? (term ^ {40{product_negate_q}}) : '0;
+    term_carry_q <= product_valid_q & product_negate_q;
+    term_restart_q <= product_valid_q & product_first_q;
     term_last_q <= product_last_q;
     term_active_q <= product_active_q;
   end
@@ -264,9 +266,9 @@ module fdu_mac_lane #(
   logic [39:0] sum;
   logic overflow;
 
-  assign restart = term_valid_q & term_first_q;
-  assign addend = term_valid_q ? term_q : '0;
-  assign carry = term_valid_q & term_carry_q;
+  assign restart = term_restart_q;
+  assign addend = term_q;
+  assign carry = term_carry_q;
   assign sum_running = acc_sum_q + addend + 40'(carry);
   assign sum_from_max = ACC_MAX + addend + 40'(carry);
   assign sum_from_min = ACC_MIN + addend + 40'(carry);
