@@ -575,11 +575,11 @@ lanes the design synthesizes to about 4,600 fewer cells, but two of the ten sing
 (``LA3``, ``LX3``) would hold nothing, and the model gives the same cycles per knot pair (5,263
 against 5,225), because a six-row primitive takes two rounds either way. We keep four lanes.
 
-The first flat synthesis with the flow's settings (run ``place-fix2``) gives 46,298 logic cells
+The flat synthesis with the flow's settings (run ``place-fix3``) gives 45,690 logic cells
 (without ABC's buffers and ties) and 6,228 flops, against the plan's 32,000 and about 4,000. The
 lanes take about 6,500 cells each, of which the 288-flop local file and the Booth multiplier are
 most; the transform builder takes about 8,900 (plan 3,000), mostly its 18-value register file. The
-placed design uses 1.93 mm2 of the 3.25 mm2 core (60%, macros 1.03 mm2), so the outline is derived
+placed design uses 1.92 mm2 of the 3.25 mm2 core (59%, macros 1.00 mm2), so the outline is derived
 again from the measured area at RTL freeze.
 
 Power

@@ -1,9 +1,9 @@
 Trial netlist through placement
 ===============================
 
-The first three runs take the full RTL through synthesis, floorplan, scan swap and stitching,
+The first four runs take the full RTL through synthesis, floorplan, scan swap and stitching,
 global placement, repair and detailed placement (``make place``, eight threads, variants ``base``,
-``speed`` and ``fix2``). They decided the ABC script and the first round of RTL timing fixes.
+``speed``, ``fix2`` and ``fix3``). They decided the ABC script and the first round of RTL timing fixes.
 
 place-base
 ----------
@@ -52,6 +52,22 @@ register the addend already zeroed when no term is valid, keep one ``term_valid`
 build the 40-bit accumulate adder as a carry-select adder whose group carries are kept from being
 folded back.
 
+place-fix3
+----------
+
+The named change, a zero addend registered in the multiply stage for a cycle without a valid term
+(commit 3dadf9a), took the flag out of the loop. One endpoint is left, inside the reciprocal::
+
+    tns max -0.27
+    wns max -0.27
+    Design area 1923530 um^2 59% utilization.
+    Startpoint: u_recip.valid_q[11]$_SDFF_PP0_
+    Endpoint: u_recip.partial_low_carry_q$_DFF_P_
+
+``make place-report`` on this database gives 62,309 placed instances, 0.926 mm2 of cells and
+0.997 mm2 of macros (59.2%), WNS -0.269 ns and TNS -0.3 ns at 7.40 ns, and WNS -0.539 ns and TNS
+-1.9 ns at 7.13 ns. Placed setup is within 5% of the period (-0.37 ns) at 7.40 ns.
+
 .. list-table::
    :header-rows: 1
 
@@ -79,6 +95,12 @@ folded back.
      - not counted
      - 46,298
      - 60%
+   * - place-fix3
+     - -0.27
+     - -0.3
+     - 1
+     - 45,690
+     - 59%
 
 ``make place-report`` on the ``place-fix2`` database (``scripts/place_report.tcl``) gives 63,159
 placed instances, 0.937 mm2 of cells and 0.997 mm2 of macros (59.5% of the core), WNS -1.127 ns and

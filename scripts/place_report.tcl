@@ -48,6 +48,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 puts $report "wns_7.13_ns [format %.3f [sta::worst_slack -max]]"
 puts $report "tns_7.13_ns [format %.1f [sta::total_negative_slack -max]]"
 
+flush $report
+
 # GLOBAL ROUTE
 if { [info exists ::env(REPORT_FASTROUTE_TCL)] } {
   source $::env(REPORT_FASTROUTE_TCL)

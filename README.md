@@ -9,37 +9,36 @@ Tcl hooks.
 
 ![Placed lecco_fdu](runs/place.png)
 
-Placed database of run `place-fix2` (commit 8810b49): macros purple, lanes and reciprocal green, sequencer,
+Placed database of run `place-fix3` (commit 3dadf9a): macros purple, lanes and reciprocal green, sequencer,
 crossbar and transform builder orange, ingress and egress blue, other cells grey.
 
 **Status: trial netlist, placed, not signed off.** The RTL passes its testbench, coverage and
-mutant bars; the flow runs through detailed placement. Setup at placement and the horizon
-throughput miss their targets (see below and `signoff/pending`). Clock tree, routing, GDS and the
-stepping-B ECO rounds are not run yet.
+mutant bars; the flow runs through detailed placement, where setup is within 5% of the period.
+The horizon throughput and global-route overflow miss their targets (see below and
+`signoff/pending`). Clock tree, routing, GDS and the stepping-B ECO rounds are not run yet.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Testbench, 7 scenarios | all pass | 7 of 7 pass, also with the RTL's assertions compiled in | `make ci` | c605899 |
-| Line / branch coverage | 90% / 90% | 98.3% / 97.2% | `signoff --only coverage` | c605899 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `signoff --only mutants` | c605899 |
+| Line / branch coverage | 90% / 90% | 98.3% / 97.2% | `signoff --only coverage` | 3dadf9a |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `signoff --only mutants` | 3dadf9a |
 | `bench_horizon_cycles` | at most 8,448 | 47,825 (first horizon alone 22,155) | bench `workload` | c605899 |
 | Sweep cycles, 8 knots of 8 joints | servo period 8,448 | 20,917 | `model/gen_program.py` | 1c840ba |
-| Setup WNS / TNS at placement, slow corner, 7.40 ns | within 5% (-0.37 ns) | -1.13 ns / -15.1 ns | place-fix2 | 8810b49 |
-| Setup WNS / TNS at placement, slow corner, 7.13 ns | recorded | -1.40 ns / -28.6 ns | place-fix2 | 8810b49 |
+| Setup WNS / TNS at placement, slow corner, 7.40 ns | within 5% (-0.37 ns) | -0.27 ns / -0.3 ns (1 endpoint) | place-fix3 | 3dadf9a |
+| Setup WNS / TNS at placement, slow corner, 7.13 ns | recorded | -0.54 ns / -1.9 ns | place-fix3 | 3dadf9a |
 | Global-route overflow at placement | 0 | 231 | place-fix2 | 8810b49 |
-| Cells after synthesis, logic (without buffers and ties) | plan 32,000 | 46,298, with 6,228 flops; 63,159 placed instances | place-fix2 | 8810b49 |
-| Utilization, cells and macros over the core | 52% at the start | 57.2% at floorplan, 59.5% after placement | place-fix2 | 8810b49 |
+| Cells after synthesis, logic (without buffers and ties) | plan 32,000 | 45,690, with 6,228 flops; 62,309 placed instances | place-fix3 | 3dadf9a |
+| Utilization, cells and macros over the core | 52% at the start | 57.2% at floorplan (CI run), 59.2% after placement | place-fix3 | 3dadf9a |
 | Pivot reciprocal latency | at most 16 cycles | 16 cycles, RTL assertion in every run | `scripts/bench_assert.sh` | c605899 |
 | Setup and hold, both modes, both corners, routed | no violation | not run | | |
 | Static IR drop | 3% per rail | not run | | |
 | DRC / LVS | 0 / 0 | not run | | |
 | Stepping B, instances touched | at most 1,000 | not run | | |
 
-Open: the horizon throughput (the sweep's lane organization), setup at placement (the lanes'
-accumulate loop, named in `runs/place-trial.rst`), global-route overflow in the east pin channels,
-and everything after placement. `signoff/pending` lists the misses.
+Open: the horizon throughput (the sweep's lane organization), global-route overflow in the east
+pin channels, and everything after placement. `signoff/pending` lists the misses.
 
 ## Tools
 
