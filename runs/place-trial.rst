@@ -66,7 +66,9 @@ The named change, a zero addend registered in the multiply stage for a cycle wit
 
 ``make place-report`` on this database gives 62,309 placed instances, 0.926 mm2 of cells and
 0.997 mm2 of macros (59.2%), WNS -0.269 ns and TNS -0.3 ns at 7.40 ns, and WNS -0.539 ns and TNS
--1.9 ns at 7.13 ns. Placed setup is within 5% of the period (-0.37 ns) at 7.40 ns.
+-1.9 ns at 7.13 ns. Placed setup is within 5% of the period (-0.37 ns) at 7.40 ns. Global routing
+of this placement ends with 328 overflow (Metal5 162, Metal4 77, TopMetal1 62, Metal3 26, Metal2
+1), in the same east channels (``runs/congestion.png`` is drawn from this run).
 
 .. list-table::
    :header-rows: 1

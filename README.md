@@ -21,17 +21,17 @@ The horizon throughput and global-route overflow miss their targets (see below a
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Testbench, 7 scenarios | all pass | 7 of 7 pass, also with the RTL's assertions compiled in | `make ci` | c605899 |
+| Testbench, 7 scenarios | all pass | 7 of 7 pass, also with the RTL's assertions compiled in | `make ci` | 2b44fae |
 | Line / branch coverage | 90% / 90% | 98.3% / 97.2% | `signoff --only coverage` | 3dadf9a |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `signoff --only mutants` | 3dadf9a |
-| `bench_horizon_cycles` | at most 8,448 | 47,825 (first horizon alone 22,155) | bench `workload` | c605899 |
+| `bench_horizon_cycles` | at most 8,448 | 47,825 (first horizon alone 22,155) | bench `workload` | 2b44fae |
 | Sweep cycles, 8 knots of 8 joints | servo period 8,448 | 20,917 | `model/gen_program.py` | 1c840ba |
 | Setup WNS / TNS at placement, slow corner, 7.40 ns | within 5% (-0.37 ns) | -0.27 ns / -0.3 ns (1 endpoint) | place-fix3 | 3dadf9a |
 | Setup WNS / TNS at placement, slow corner, 7.13 ns | recorded | -0.54 ns / -1.9 ns | place-fix3 | 3dadf9a |
-| Global-route overflow at placement | 0 | 231 | place-fix2 | 8810b49 |
+| Global-route overflow at placement | 0 | 328 (east pin channels, `runs/congestion.png`) | place-fix3 | 3dadf9a |
 | Cells after synthesis, logic (without buffers and ties) | plan 32,000 | 45,690, with 6,228 flops; 62,309 placed instances | place-fix3 | 3dadf9a |
 | Utilization, cells and macros over the core | 52% at the start | 57.2% at floorplan (CI run), 59.2% after placement | place-fix3 | 3dadf9a |
-| Pivot reciprocal latency | at most 16 cycles | 16 cycles, RTL assertion in every run | `scripts/bench_assert.sh` | c605899 |
+| Pivot reciprocal latency | at most 16 cycles | 16 cycles, RTL assertion in every run | `scripts/bench_assert.sh` | 2b44fae |
 | Setup and hold, both modes, both corners, routed | no violation | not run | | |
 | Static IR drop | 3% per rail | not run | | |
 | DRC / LVS | 0 / 0 | not run | | |
