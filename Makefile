@@ -4,11 +4,13 @@ NUM_CORES ?= 4
 SIGNOFF := signoff run signoff/lecco_fdu.toml -D variant=$(VARIANT)
 export TMPDIR := /tmp
 
-.PHONY: all model program cases model-test bench mutants coverage bench-assert picture place-report ci clean
+.PHONY: all model program cases model-test bench mutants coverage bench-assert picture place-report ci clean \
+  signoff handoff own-checks utilization clock-report power-sources
 
 all: place
 
 -include flow/flow.mk
+-include scripts/netsim.mk
 
 # REFERENCE MODEL AND GENERATED FILES
 program:
@@ -46,13 +48,63 @@ place-report:
 	  REPORT_FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/place_report.tcl
 
+# SIGN-OFF
+# The whole sign-off of the final database, then the project's own checks. A failing sign-off
+# still runs the own checks, and the target fails at the end.
+SIGNOFF_OUT = build/signoff/full
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+OWN_OUT = build/own
+HANDOFF_OUT = build/handoff
+OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no_splash -threads $(NUM_CORES)
+
+signoff: finish
+	$(SIGNOFF) --out $(SIGNOFF_OUT) --record; echo $$? > build/signoff/full.rc
+	$(MAKE) own-checks
+	exit $$(cat build/signoff/full.rc)
+
+own-checks: handoff
+	bash scripts/bench_assert.sh
+	$(MAKE) scan-shift reset-sim netsim-bad-input NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) utilization clock-report
+
+utilization:
+	mkdir -p $(OWN_OUT)
+	UTIL_ODB=$(FINAL_ODB) UTIL_OUT=$(OWN_OUT)/utilization.txt $(OPENROAD) scripts/utilization.tcl
+
+clock-report:
+	mkdir -p $(OWN_OUT)
+	for corner in slow fast; do \
+	  CLOCK_ODB=$(FINAL_ODB) CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=$$corner \
+	  CLOCK_SPEF=$(HANDOFF_OUT)/lecco_fdu.$$corner.spef CLOCK_OUT=$(OWN_OUT)/clock_$$corner.txt \
+	    $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done
+
+# Feed points where the block's TopMetal1 straps cross the chip's TopMetal2 straps
+power-sources:
+	openroad -python -exit -no_splash scripts/power_sources.py $(FINAL_ODB) signoff/power_sources.toml
+
+# HAND-OFF VIEWS
+# GDS, LEF, netlist, SPEF and Liberty of each corner, SDC of each mode, from the final database.
+handoff: finish
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_OUT)/lecco_fdu.gds
+	for corner in slow fast; do \
+	  HANDOFF_ODB=$(FINAL_ODB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_CORNER=$$corner \
+	    $(OPENROAD) -log $(HANDOFF_OUT)/$$corner.log scripts/handoff.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+	  HANDOFF_ODB=$(FINAL_ODB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_MODE=$$mode \
+	    $(OPENROAD) -log $(HANDOFF_OUT)/$$mode.log scripts/handoff.tcl || exit 1; \
+	done
+
 # CI
 ci: model-test bench-assert
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow NUM_CORES=8
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
 	$(MAKE) check-floorplan NUM_CORES=8
 	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(PLACED_ODB) bash tests/floorplan_bad_input.sh
 
 clean:
-	rm -rf build/lecco_fdu build/signoff build/bench_assert
+	rm -rf build/lecco_fdu build/signoff build/bench_assert build/own build/handoff build/netsim

@@ -548,23 +548,65 @@ Clocks, reset and test
 - Full scan, 8 chains of about equal length, stitched by placement; no chain ends on a
   synchronizer's first stage. The macros' ``_DLY`` pins are tied to 1 and their BIST ports inactive.
 
+Clock tree
+~~~~~~~~~~
+
+The register tree is built from ``clk`` with at most 8 sinks per driver (the kit's fanout limit).
+Clock gates are sinks of the tree and their gated registers get subtrees of their own.
+
+The 16 macro clock pins are not on that tree. They hang on a branch that splits at the clock port:
+a root buffer next to the port drives one buffer at the inner edge of each macro column, level
+with the middle of the column, and that buffer drives the column's clock pins. The branch has
+three buffer stages against five to seven on the register tree, so the macros are clocked ahead of
+the bank registers that feed them. The lead covers the macros' input hold (1.0 to 1.13 ns on data
+and mask at the slow corner), and it costs the macro inputs the same amount of setup, which their
+registers have to spare. Hold cells mend what the lead leaves, within a budget of 500 cells in the
+pin channels; the fallback, if the lead falls well short, is to launch the macro inputs from
+falling-edge registers.
+
+After the tree the SDC is read again, so that port delays count from the mean clock arrival, and
+setup and hold are repaired at both corners. ``scripts/clock_report.tcl`` reports, for one corner
+a session, the insertion delay and skew among registers, the macro lead (mean and worst), the
+clock arrival at the stream port registers and the number of hold cells in front of macro inputs.
+
 Floorplan
 ---------
 
-The outline is a rectangle of about 3:2, long side north, sized for 52% utilization of standard
-cells and macros over the core. The macros take 1.03 mm2 (ten of 596.5 x 118.8 um and three of
-702.8 x 137.0 um). The first estimate of the cells is 0.70 mm2, so the core is about 2,210 x
-1,470 um; the outline is derived again from the measured area at RTL freeze.
+The outline is a rectangle of about 3:2, long side north, sized at RTL freeze for 52% utilization
+of standard cells and macros over the core. The macros take 0.997 mm2 (ten of 596.5 x 118.8 um and
+three of 702.8 x 137.0 um). Run ``place-fix3`` placed 0.926 mm2 of cells (scan flops, ties and
+placement repair included), and we allow 0.025 mm2 for the clock tree, hold cells and later
+repair, so the core needs (0.926 + 0.025 + 0.997) / 0.52 = 3.746 mm2.
 
-- Two macro columns flush with the west and east core edges, R0 or MX only. Facing pairs share a
-  pin channel of 80 um (40 um halo each) that opens toward the center. West, north to south:
-  staging 0 and 1, ``LX0`` and ``LA0``, ``LX1`` and ``LA1``. East: results and ``V0``, ``LX2`` and
-  ``LA2``, ``LX3`` and ``LA3``, ``V1``.
-- Center: lanes 0 and 1 in the west half level with their banks, lanes 2 and 3 in the east half,
-  the reciprocal between them, the sequencer above, ingress under the ``in_*`` pins and egress
-  under the ``out_*`` pins.
-- North pins over the center column at about 4.5 um pitch; south pins at the center of the south
-  edge. Routing on Metal2 to TopMetal1.
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 2,370.24 (4,938 sites)
+     - 1,580.04 (418 rows)
+     - 3,745,074
+   * - Die
+     - 2,390.40
+     - 1,602.72
+     - 3,831,142
+
+- Two macro columns flush with the west and east core edges, R0 or MX only. West, north to
+  south: staging 0 and 1, ``LX0`` and ``LA0``, ``LX1`` and ``LA1``. East: results and ``V0``,
+  ``LX2`` and ``LA2``, ``LX3`` and ``LA3``, ``V1``. Back-to-back macros stand 40 um apart under a
+  hard placement blockage.
+- Facing pairs share a pin channel of 140 um that opens toward the center under a soft blockage
+  at its mouth. A pair of single-port banks brings about 330 nets through the mouth: primary and
+  secondary write data, addresses and halves, and read data of two macros. Metal3 (routing
+  adjustment 0.5) and Metal5 (0.15) give about 3.2 horizontal tracks per um, so the nets fill
+  105 um, and 140 um keeps the mouth below 80% of its tracks. The first channels of 80 um
+  overflowed at global routing (run ``place-fix3``, 328 overflow).
+- The standard cells are placed by the flow's global placement, without regions. North pins over
+  the center column at about 4.5 um pitch; south pins at the center of the south edge. Routing
+  on Metal2 to TopMetal1.
 
 Cell and area budget
 --------------------

@@ -35,10 +35,13 @@ export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Core of 4605 sites by 389 rows (2210.40 x 1470.42 um), about 3:2 with the long side north, for
-# 1.03 mm2 of macros and an estimated 0.70 mm2 of cells after scan, tree and repair at 52%.
-export CORE_AREA = 10.08 11.34 2220.48 1481.76
-export DIE_AREA = 0 0 2230.56 1493.10
+# Outline at RTL freeze, for 52% utilization of standard cells and macros over the core, 3:2 with
+# the long side north. Run place-fix3 measured 0.926 mm2 of placed cells (scan, ties and placement
+# repair included) and 0.997 mm2 of macros; 0.025 mm2 is allowed for the clock tree, hold cells and
+# later repair. (0.926 + 0.025 + 0.997) / 0.52 = 3.746 mm2 gives a core of 4938 sites by 418 rows
+# (2370.24 x 1580.04 um) and a die of 2390.40 x 1602.72 um (3,831,123 um2).
+export CORE_AREA = 10.08 11.34 2380.32 1591.38
+export DIE_AREA = 0 0 2390.40 1602.72
 export MAKE_TRACKS = $(LECCO_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(LECCO_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -75,6 +78,11 @@ export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LECCO_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(LECCO_FLOW)/post_cts.tcl
 # SDC_FILE is unset by the tree stage, so the tree hook reads the SDC under this name.
 export LECCO_SDC = $(SDC_FILE)
+
+# ROUTING AND FILL
+# Fill without decap cells: the kit's decaps break Metal1 rules after routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

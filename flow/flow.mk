@@ -13,7 +13,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(if $(DESIGN_JSON),DESIGN_JSON=$(DESIGN_JSON))
 
 # STAGES
-.PHONY: synth floorplan global-place place
+.PHONY: synth floorplan global-place place cts global-route route finish
 synth:
 	$(ORFS) synth
 	python3 $(LECCO_ROOT)/flow/synth_count.py $(FLOW_REPORTS)/synth_stat.txt > $(FLOW_REPORTS)/synth_cells.txt
@@ -26,6 +26,19 @@ global-place: floorplan
 
 place: floorplan
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+global-route: cts
+	$(ORFS) grt
+
+route: global-route
+	$(ORFS) route
+
+# Fill, final report and the GDS of the final database
+finish: route
+	$(ORFS) finish
 
 # Restart from a stage, for example: make flow-clean-place place
 .PHONY: flow-clean-%

@@ -22,15 +22,22 @@ proc blockage { x1 y1 x2 y2 soft } {
   }
 }
 
-# Stack one column from the north core edge. A pair shares an 80 um pin channel (upper macro R0 with
+# Stack one column from the north core edge. A pair shares a 140 um pin channel (upper macro R0 with
 # its pins down, lower macro MX with its pins up); the channel opens toward the centre under a soft
-# blockage at its mouth. Back-to-back macros stand one halo apart under a hard blockage. Macros sit
-# on the row grid and on the 0.48 um track grid, so the east column may stand up to one track
-# inside the core edge.
+# blockage at its mouth. Back-to-back macros stand one halo (40 um) apart under a hard blockage.
+# Macros sit on the row grid and on the 0.48 um track grid, so the east column may stand up to one
+# track inside the core edge.
+#
+# The channel width follows from its mouth: a pair of single-port banks brings about 330 nets
+# through it (primary and secondary write data, addresses and halves, and read data of two
+# macros). Metal3 at its routing adjustment of 0.5 and Metal5 at 0.15 give about 3.2 horizontal
+# tracks per um, so 330 nets fill 105 um; 140 um keeps the mouth below 80% of its tracks. The
+# 80 um channels of run place-fix3 overflowed there.
 proc place_column { side entries } {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set halo [expr { 40 * [$block getDbUnitsPerMicron] }]
+  set channel [expr { 140 * [$block getDbUnitsPerMicron] }]
   set bottom [expr { [$core yMax] + $halo }]
   set bottom_width 0
   foreach entry $entries {
@@ -51,7 +58,7 @@ proc place_column { side entries } {
     if { [llength $entry] == 2 } {
       set lower [find_macro [lindex $entry 1]]
       set bottom_width [[$lower getMaster] getWidth]
-      set y [snap_to_row [expr { $y - 2 * $halo - [[$lower getMaster] getHeight] }]]
+      set y [snap_to_row [expr { $y - $channel - [[$lower getMaster] getHeight] }]]
       place_at $lower [column_x $side $bottom_width] $y MX
       set channel_bottom [expr { $y + [[$lower getMaster] getHeight] }]
     } else {

@@ -1,3 +1,60 @@
+# MACRO CLOCK BRANCH
+# The clock port drives, besides the register tree, one root buffer next to the port. It drives a
+# trunk to one buffer at the inner edge of each macro column, level with the middle of that
+# column's clock pins, and each column buffer drives its column's macro clock pins
+# (pre_cts.tcl took them off the clock net).
+proc lecco_add_buffer { name master_name x y input_net } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block "${name}_X"]
+  $output_net setSigType CLOCK
+  [$inst findITerm X] connect $output_net
+  return $output_net
+}
+
+proc lecco_build_macro_branch { } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_net [[$block findBTerm clk] getNet]
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set core_mid_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
+
+  set root [lecco_add_buffer clkbuf_macro_root sg13g2_buf_16 \
+    [$port_box xMin] [expr { [$core yMin] + 10 * $dbu }] $clock_net]
+
+  foreach side { west east } {
+    set pins {}
+    set inner_x [expr { $side eq "west" ? [$core xMin] : [$core xMax] }]
+    set sum_y 0
+    foreach iterm $::lecco_macro_clock_pins {
+      set box [[$iterm getInst] getBBox]
+      set west_column [expr { [$box xMin] - [$core xMin] < [$core xMax] - [$box xMax] }]
+      if { ($side eq "west") != $west_column } {
+        continue
+      }
+      lappend pins $iterm
+      set inner_x [expr { $side eq "west" ? max($inner_x, [$box xMax]) : min($inner_x, [$box xMin]) }]
+      set sum_y [expr { $sum_y + [[$iterm getBBox] yMin] }]
+    }
+    set x [expr { $side eq "west" ? $inner_x + 30 * $dbu : $inner_x - 40 * $dbu }]
+    set y [expr { $sum_y / [llength $pins] }]
+    set column_net [lecco_add_buffer clkbuf_macro_$side sg13g2_buf_16 $x $y $root]
+    foreach iterm $pins {
+      $iterm connect $column_net
+    }
+    utl::info FLW 523 "Macro clock branch $side: [llength $pins] pins"
+  }
+}
+
+lecco_build_macro_branch
+detailed_placement
+global_connect
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again with the tree built, so that port delays count from the mean clock arrival.
 set ::clock_tree_built 1

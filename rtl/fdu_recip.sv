@@ -156,10 +156,11 @@ module fdu_recip
   logic [47:0] tree_level4 [3];
   logic [47:0] tree_sum;
   logic [47:0] tree_carry;
-  logic [22:0] tree_low;
+  logic [22:0] low_sum;
   logic [23:0] partial_sum_q;
   logic [23:0] partial_carry_q;
-  logic partial_low_carry_q;
+  logic [21:0] partial_low_sum_q;
+  logic [21:0] partial_low_carry_q;
 
   assign booth_bits = {1'b0, multiplier, 1'b0};
 
@@ -201,19 +202,22 @@ module fdu_recip
     tree_carry = csa_carry(tree_level4[0], tree_level4[1], tree_level4[2]);
   end
 
-  // Only product bits 45:22 are used, so bits 21:0 leave just their carry
-  assign tree_low = 23'(tree_sum[21:0]) + 23'(tree_carry[21:0]);
-
+  // Bits 21:0 of sum and carry are registered too, and their carry into bit 22 is formed in
+  // stage 2, so that stage 1 ends at the carry-save tree.
   always_ff @(posedge gclk) begin
     partial_sum_q <= tree_sum[45:22];
     partial_carry_q <= tree_carry[45:22];
-    partial_low_carry_q <= tree_low[22];
+    partial_low_sum_q <= tree_sum[21:0];
+    partial_low_carry_q <= tree_carry[21:0];
   end
 
   // MULTIPLY STAGE 2
-  // Product bits 45:22 are r, and bits 23:1 of them are e
+  // Only product bits 45:22 are used, so bits 21:0 leave just their carry.
+  // Product bits 45:22 are r, and bits 23:1 of them are e.
+  assign low_sum = 23'(partial_low_sum_q) + 23'(partial_low_carry_q);
+
   always_ff @(posedge gclk) begin
-    product_q <= partial_sum_q + partial_carry_q + 24'(partial_low_carry_q);
+    product_q <= partial_sum_q + partial_carry_q + 24'(low_sum[22]);
   end
 
   // DENORMALIZE AND ROUND

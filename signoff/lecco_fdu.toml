@@ -1,4 +1,4 @@
-include = ["signoff/lecco_fdu.limits.toml", "signoff/$variant.toml"]
+include = ["signoff/lecco_fdu.limits.toml", "signoff/$variant.toml", "signoff/power_sources.toml"]
 name = "lecco_fdu-$variant"
 design = "design.json"
 patience = 4
