@@ -70,6 +70,17 @@ proc place_column { side entries } {
     set inner_width [expr { min($upper_width, $bottom_width) }]
     set mouth [expr { $side eq "west" ? [$core xMin] + $inner_width : [$core xMax] - $inner_width }]
     blockage [expr { $mouth - $halo }] $channel_bottom [expr { $mouth + $halo }] $channel_top 1
+
+    # Channel middle
+    # Global placement filled the middle of a channel with lane logic, whose nets then crowded the
+    # mouth (run route-1). Cells keep to a 30 um strip along each pin edge, which holds the bank's
+    # input and read registers and the hold cells of its pins.
+    if { [llength $entry] == 2 } {
+      set strip [expr { 30 * [$block getDbUnitsPerMicron] }]
+      set outer [expr { $side eq "west" ? [$core xMin] : [$core xMax] }]
+      blockage [expr { min($outer, $mouth - $halo) }] [expr { $channel_bottom + $strip }] \
+        [expr { max($outer, $mouth + $halo) }] [expr { $channel_top - $strip }] 1
+    }
   }
 }
 
