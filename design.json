@@ -46,7 +46,8 @@
       "+test=reset",
       "+test=framing",
       "+test=numeric",
-      "+test=odd"
+      "+test=odd",
+      "+test=single_joint"
     ]
   },
   "spec": "doc/plan.rst",

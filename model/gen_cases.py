@@ -217,6 +217,17 @@ def odd():
     return [beats]
 
 
+def single_joint():
+    """One joint, so each knot pair starts on the joint whose slots the previous pair has only
+    just released, while the builder waits with the next knot's transform."""
+    arm = serial_arm(1, seed=14)
+    beats = configure(arm, 8)
+    for horizon in range(2):
+        beats += state(random_states(arm, 8, seed=8000 + horizon))
+    beats += read_register(REGISTER_STATUS)
+    return [beats]
+
+
 SCENARIOS = {
     "workload": workload,
     "config": config,
@@ -225,6 +236,7 @@ SCENARIOS = {
     "framing": framing,
     "numeric": numeric,
     "odd": odd,
+    "single_joint": single_joint,
 }
 
 

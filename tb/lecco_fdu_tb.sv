@@ -207,6 +207,9 @@ module lecco_fdu_tb;
         gaps = 1'b1;
         seed = 32'h0000_1007;
       end
+      "single_joint": begin
+        seed = 32'h0000_1008;
+      end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         finished = 1'b1;
