@@ -260,6 +260,7 @@ module fdu_seq
   logic next_free;
   logic next_take;
   logic ready_ok;
+  logic release_busy;
   address_t next_address [FIELDS];
   logic [9:0] next_base [FIELDS];
 
@@ -514,8 +515,11 @@ module fdu_seq
   end
 
   // NEXT INSTRUCTION
-  // A knot pair starts a joint of the outward-velocity pass only when both slots hold it.
-  assign ready_ok = slot_ready[0][next_joint] && (slot_ready[1][next_joint] || !next_b_enable);
+  // A knot pair starts a joint of the outward-velocity pass only when both slots hold it. The
+  // ready bits are read only with no release in flight, because a release clears its bits two
+  // cycles after it fires, and with one joint the next pair's check falls in that window.
+  assign release_busy = (cur_valid && cur_clear) || clear_line != 2'b00;
+  assign ready_ok = !release_busy && slot_ready[0][next_joint] && (slot_ready[1][next_joint] || !next_b_enable);
   assign next_take = next_valid && (!cur_valid || cur_finish) && (!next_wait_ready || ready_ok);
 
   always_ff @(posedge gated_clk) begin
