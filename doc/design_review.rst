@@ -76,7 +76,8 @@ and the requirements.
      - high
      - Macro clock branch split at the root for a lead of about 1.1 ns at the slow corner; hold cells
        within 500 for the rest; falling-edge input registers as the fallback.
-     - clock-tree run: own skew report at both corners, hold-cell count, sign-off hold
+     - ``scripts/clock_report.tcl`` at both corners (lead and hold-cell count, runs ``route-1`` and
+       ``route-3``), sign-off hold
    * - 10
      - The floorplan placed 12 of 13 macros, and the north pins did not fit.
      - medium
@@ -85,8 +86,11 @@ and the requirements.
    * - 11
      - 50 um pin channels cannot carry the pin traffic.
      - medium
-     - 80 um channels (40 um halo).
-     - global-route overflow and congestion map of the first placement run
+     - 80 um channels (40 um halo). These still overflowed (328 at run ``place-fix3``), since a
+       pair's mouth passes about 330 nets, so the channels are 140 um with their middle kept free
+       of cells and lighter routing adjustments inside.
+     - global-route overflow and congestion map of runs ``place-fix3``, ``route-1``, ``route-2``
+       and ``route-3``
    * - 12
      - Cells and area were under-counted.
      - medium

@@ -620,9 +620,10 @@ against 5,225), because a six-row primitive takes two rounds either way. We keep
 The flat synthesis with the flow's settings (run ``place-fix3``) gives 45,690 logic cells
 (without ABC's buffers and ties) and 6,228 flops, against the plan's 32,000 and about 4,000. The
 lanes take about 6,500 cells each, of which the 288-flop local file and the Booth multiplier are
-most; the transform builder takes about 8,900 (plan 3,000), mostly its 18-value register file. The
-placed design uses 1.92 mm2 of the 3.25 mm2 core (59%, macros 1.00 mm2), so the outline is derived
-again from the measured area at RTL freeze.
+most; the transform builder takes about 8,900 (plan 3,000), mostly its 18-value register file. That
+placement used 1.92 mm2 of the first 3.25 mm2 core (59%), and the outline in the floorplan section
+is derived from it. The frozen RTL gives 45,692 logic cells and 6,267 flops, and 51.6% of the new
+core after placement (run ``route-1``).
 
 Power
 -----
@@ -632,6 +633,17 @@ Metal4 supply pins), TopMetal1 straps north-south, which are the block's supply 
 drawn on TopMetal2, which belongs to the chip grid. The static drop limit of 3% per rail holds
 with the block fed only where its TopMetal1 straps cross the chip's TopMetal2 straps, at the pitch
 in the integration notes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bc2a69f. Two changes came last. The reciprocal's low carry moved into
+the second multiply stage, because placement left that path as the only failing endpoint (run
+``place-fix3``); after it the tree run met setup with its 0.2 ns margin at the slow corner (run
+``route-1``). The sequencer reads the slot ready bits only with no release in flight, because
+bench run ``single_joint`` (one joint, eight knots) gave every even knot the answer of the knot
+two before it. From here an RTL change needs a reason from a report, a review finding or a
+failing test, and CI runs coverage with the bench and mutants.
 
 Timing exceptions and levels
 ----------------------------

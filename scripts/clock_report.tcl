@@ -1,16 +1,3 @@
-# Clock tree report at one corner: insertion delay and skew among registers, the macro clock lead,
-# the clock arrival at the stream port registers, and the hold cells in front of macro inputs.
-# One corner per session, so that no figure mixes corners.
-#
-#   CLOCK_ODB     database after the tree (4_cts.odb or 6_final.odb)
-#   CLOCK_SDC     SDC of the mode (read with the tree built)
-#   CLOCK_CORNER  slow or fast
-#   CLOCK_SPEF    extracted parasitics of this corner (optional; placement estimate without)
-#   CLOCK_OUT     report file
-#
-# Arrivals are latest rising arrivals at the clock pins, in ns. Any group that comes out empty, or a
-# pin without an arrival, stops the script with an error.
-
 proc need { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     error "clock_report: $name is not set"

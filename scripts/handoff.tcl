@@ -1,10 +1,5 @@
-# Hand-off views of the final database, one corner or one mode per session, so that no view mixes
-# corners.
-#   HANDOFF_ODB   final database
-#   HANDOFF_OUT   output folder
-#   HANDOFF_CORNER slow or fast: SPEF and Liberty of that corner (the slow session also writes the
-#                  LEF abstract and the netlist)
-#   HANDOFF_MODE  func or shift: the SDC of that mode, with the port budgets resolved
+# One corner or one mode per session, so that no view mixes corners. HANDOFF_CORNER gives the
+# SPEF and Liberty of a corner (slow also the LEF and the netlist), HANDOFF_MODE the SDC of a mode.
 foreach name { HANDOFF_ODB HANDOFF_OUT } {
   if { ![info exists ::env($name)] } {
     error "handoff: $name is not set"

@@ -1,5 +1,3 @@
-"""Writes signoff/power_sources.toml: the feed points of VDD and VSS where the block's TopMetal1
-straps cross the chip's TopMetal2 straps (doc/integration.rst, Power)."""
 import argparse
 
 import odb

@@ -1,8 +1,4 @@
-# Utilization of standard cells and macros over the core, from a database.
-#   UTIL_ODB  database (6_final.odb)
-#   UTIL_OUT  report file
-# Filler cells (sg13g2_fill_*) are left out of the cell area and reported on their own line; tap,
-# tie, clock, hold and repair cells count as cells. The die and core outlines are reported too.
+# Filler cells are counted apart. Tap, tie, clock, hold and repair cells count as cells.
 if { ![info exists ::env(UTIL_ODB)] || ![info exists ::env(UTIL_OUT)] } {
   error "utilization: UTIL_ODB and UTIL_OUT must be set"
 }

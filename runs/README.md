@@ -12,3 +12,4 @@ means the stage was not reached.
 | place-speed | 7fccdad, `ABC_AREA=0` on the command line | detailed placement | -1.71 | -65.4 | not judged | - | - | 48,277 | 1.971 mm2 (61%) | place-trial.rst |
 | place-fix2 | 8810b49 | detailed placement, then global route for the report | -1.13 (-1.40 at 7.13 ns) | -15.1 (-28.6 at 7.13 ns) | not judged | 231 (Metal5 150, Metal4 29, TopMetal1 31, Metal3 21) | - | 46,298 | 1.934 mm2 (59.5%) | place-trial.rst |
 | place-fix3 | 3dadf9a | detailed placement, then global route for the report | -0.27 (-0.54 at 7.13 ns) | -0.3 (-1.9 at 7.13 ns) | not judged | 328 (Metal5 162, Metal4 77, TopMetal1 62, Metal3 26, Metal2 1) | - | 45,690 | 1.924 mm2 (59.2%) | place-trial.rst |
+| route-1 | 8990881 | global routing, stopped without convergence | 0.00 after the tree (-0.49 at placement) | 0.0 after the tree (-1.1 at placement) | met at both corners after the tree (placement parasitics), 958 hold buffers | 42 to 92, swinging, at the LX2/LA2 channel mouth | - | 45,692 | 1.931 mm2 (51.6%) | route-1.rst |
