@@ -574,9 +574,9 @@ Floorplan
 
 The outline is a rectangle of about 3:2, long side north, sized at RTL freeze for 52% utilization
 of standard cells and macros over the core. The macros take 0.997 mm2 (ten of 596.5 x 118.8 um and
-three of 702.8 x 137.0 um). Run ``place-fix3`` placed 0.926 mm2 of cells (scan flops, ties and
-placement repair included), and we allow 0.025 mm2 for the clock tree, hold cells and later
-repair, so the core needs (0.926 + 0.025 + 0.997) / 0.52 = 3.746 mm2.
+three of 702.8 x 137.0 um). Run ``route-3`` (the frozen RTL, routed) measured 1.041 mm2 of cells
+with scan, tree, hold cells, repair and taps, fill left out, so the core needs
+(1.041 + 0.997) / 0.52 = 3.920 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -586,13 +586,18 @@ repair, so the core needs (0.926 + 0.025 + 0.997) / 0.52 = 3.746 mm2.
      - Height (um)
      - Area (um2)
    * - Core
-     - 2,370.24 (4,938 sites)
-     - 1,580.04 (418 rows)
-     - 3,745,074
+     - 2,426.88 (5,056 sites)
+     - 1,617.84 (428 rows)
+     - 3,926,304
    * - Die
-     - 2,390.40
-     - 1,602.72
-     - 3,831,142
+     - 2,447.04
+     - 1,640.52
+     - 4,014,418
+
+Runs ``route-1`` to ``route-3`` used a first estimate, a core of 2,370.24 x 1,580.04 um (die
+2,390.40 x 1,602.72 um), sized from the placed cells of run ``place-fix3`` (0.926 mm2) with
+0.025 mm2 allowed for the tree and hold cells. The tree, 1,063 hold cells and routing repair added
+0.115 mm2, so that core ended at 54.4%.
 
 - Two macro columns flush with the west and east core edges, R0 or MX only. West, north to
   south: staging 0 and 1, ``LX0`` and ``LA0``, ``LX1`` and ``LA1``. East: results and ``V0``,

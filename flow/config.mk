@@ -36,12 +36,13 @@ export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
 # Outline at RTL freeze, for 52% utilization of standard cells and macros over the core, 3:2 with
-# the long side north. Run place-fix3 measured 0.926 mm2 of placed cells (scan, ties and placement
-# repair included) and 0.997 mm2 of macros; 0.025 mm2 is allowed for the clock tree, hold cells and
-# later repair. (0.926 + 0.025 + 0.997) / 0.52 = 3.746 mm2 gives a core of 4938 sites by 418 rows
-# (2370.24 x 1580.04 um) and a die of 2390.40 x 1602.72 um (3,831,123 um2).
-export CORE_AREA = 10.08 11.34 2380.32 1591.38
-export DIE_AREA = 0 0 2390.40 1602.72
+# the long side north. Run route-3 measured 1.041 mm2 of routed cells (scan, tree, hold cells,
+# repair and taps; fill left out) and 0.997 mm2 of macros. (1.041 + 0.997) / 0.52 = 3.920 mm2
+# gives a core of 5056 sites by 428 rows (2426.88 x 1617.84 um) and a die of 2447.04 x 1640.52 um
+# (4,014,418 um2). Runs up to route-3 used a core of 2370.24 x 1580.04 um, which the routed cells
+# filled to 54.4%.
+export CORE_AREA = 10.08 11.34 2436.96 1629.18
+export DIE_AREA = 0 0 2447.04 1640.52
 export MAKE_TRACKS = $(LECCO_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(LECCO_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

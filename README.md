@@ -7,58 +7,83 @@ on four multiply-accumulate lanes, and returns the joint accelerations. It is on
 `lecco_fdu`, in IHP SG13G2 with thirteen SRAM macros, built with OpenROAD-flow-scripts and our own
 Tcl hooks.
 
-![Placed lecco_fdu](runs/place.png)
+![Routed lecco_fdu](runs/route.png)
 
-Placed database of run `place-fix3` (commit 3dadf9a): macros purple, lanes and reciprocal green, sequencer,
-crossbar and transform builder orange, ingress and egress blue, other cells grey.
+Routed database of run `route-3` (commit bc2a69f): macros purple, lanes and reciprocal green,
+sequencer, crossbar and transform builder orange, ingress and egress blue, other cells grey,
+channel blockages hatched.
 
-**Status: trial netlist, placed, not signed off.** The RTL passes its testbench, coverage and
-mutant bars; the flow runs through detailed placement, where setup is within 5% of the period.
-The horizon throughput and global-route overflow miss their targets (see below and
-`signoff/pending`). Clock tree, routing, GDS and the stepping-B ECO rounds are not run yet.
+**Status: RTL frozen (commit bc2a69f), first routed pass, not signed off.** `make signoff` has run
+from a clean checkout to GDS and through the sign-off (run `route-3`), where every check but
+`drc`, `levels`, `goals` and `record` has a verdict; the deck run was still going when the runs
+were stopped. Routing is clean
+and antenna-free and IR drop, power, equivalence, gate-level bench and scan are in, but setup
+at the slow corner, slew and capacitance on long routed nets, one hold endpoint, one supply
+short (fixed in the grid script, not rerun), the netlist-to-RTL register match, hold cells at
+macro inputs and the horizon throughput are open. `signoff/pending` lists every miss with its
+cause. The stepping-B ECO rounds are not run yet.
 
 ## Targets and measured results
 
+Timing is sign-off's, with extracted parasitics, 5% derate and the specification's
+uncertainty; the base period is 7.40 ns. Run `route-3` is `make signoff NUM_CORES=8` on commit
+bc2a69f (`runs/route-3.rst`).
+
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Testbench, 7 scenarios | all pass | 7 of 7 pass, also with the RTL's assertions compiled in | `make ci` | 2b44fae |
-| Line / branch coverage | 90% / 90% | 98.3% / 97.2% | `signoff --only coverage` | 3dadf9a |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `signoff --only mutants` | 3dadf9a |
-| `bench_horizon_cycles` | at most 8,448 | 47,825 (first horizon alone 22,155) | bench `workload` | 2b44fae |
-| Sweep cycles, 8 knots of 8 joints | servo period 8,448 | 20,917 | `model/gen_program.py` | 1c840ba |
-| Setup WNS / TNS at placement, slow corner, 7.40 ns | within 5% (-0.37 ns) | -0.27 ns / -0.3 ns (1 endpoint) | place-fix3 | 3dadf9a |
-| Setup WNS / TNS at placement, slow corner, 7.13 ns | recorded | -0.54 ns / -1.9 ns | place-fix3 | 3dadf9a |
-| Global-route overflow at placement | 0 | 328 (east pin channels, `runs/congestion.png`) | place-fix3 | 3dadf9a |
-| Cells after synthesis, logic (without buffers and ties) | plan 32,000 | 45,690, with 6,228 flops; 62,309 placed instances | place-fix3 | 3dadf9a |
-| Utilization, cells and macros over the core | 52% at the start | 57.2% at floorplan (CI run), 59.2% after placement | place-fix3 | 3dadf9a |
-| Pivot reciprocal latency | at most 16 cycles | 16 cycles, RTL assertion in every run | `scripts/bench_assert.sh` | 2b44fae |
-| Setup and hold, both modes, both corners, routed | no violation | not run | | |
-| Static IR drop | 3% per rail | not run | | |
-| DRC / LVS | 0 / 0 | not run | | |
+| Testbench, 8 runs | all pass | 8 of 8, also with the RTL's assertions and on both netlists (gatesim) | route-3 | bc2a69f |
+| Line / branch coverage | 90% / 90% | 98.3% / 97.2% | route-3 | bc2a69f |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | route-3 | bc2a69f |
+| `bench_horizon_cycles` | at most 8,448 | 47,843 | route-3 | bc2a69f |
+| Setup WNS / TNS, `func`, slow | 0 | -1.107 ns / -5.95 ns (22 endpoints) | route-3 | bc2a69f |
+| Setup WNS / TNS, `func`, fast | 0 | met / 0 | route-3 | bc2a69f |
+| Setup WNS / TNS, `shift`, slow and fast | 0 | met / 0 | route-3 | bc2a69f |
+| Hold WNS, `func` and `shift`, slow | 0 | +0.044 ns | route-3 | bc2a69f |
+| Hold WNS / TNS, `func` and `shift`, fast | 0 | -0.0015 ns / -0.0015 ns (1 endpoint) | route-3 | bc2a69f |
+| Slew / capacitance | Liberty's | 83 / 101 pins over at slow, 25 macro outputs over at fast | route-3 | bc2a69f |
+| Static IR drop, fed at the chip strap crossings | 3% per rail | VDD 0.11%, VSS 0.12% | route-3 | bc2a69f |
+| Global-route overflow | 0 | 0 (`runs/congestion.png`) | route-3 | bc2a69f |
+| Detailed-route violations / antennas | 0 / 0 | 0 / 0 | route-3 | bc2a69f |
+| Routing check (opens, shorts) | 0 | 1 short, VDD to VSS on Metal5 (grid fixed in 1676324) | route-3 | bc2a69f |
+| DRC | 0 | not finished (the kit's deck ran over an hour and was stopped) | route-3 | bc2a69f |
+| LVS | clean | 1 short, VDD to VSS (same cause) | route-3 | bc2a69f |
+| Netlist against RTL (`rtl`) | proved or simulated equal | 5,103 of 5,918 next states differ with 1,009 RTL registers unpaired | route-3 | bc2a69f |
+| Scan shift, every chain (own) | pass | 8 chains of 783 or 784, all pass | route-3 | bc2a69f |
+| Four-state reset after a random scan load (own) | no unknown control output | pass | route-3 | bc2a69f |
+| Register skew / insertion, slow (own) | recorded | 0.64 ns / 2.60 ns mean | route-3 | bc2a69f |
+| Macro clock lead, slow / fast (own) | about 1.1 ns at slow | 1.72 / 0.76 ns mean | route-3 | bc2a69f |
+| Hold cells at macro inputs (own) | at most 500 | 678 | route-3 | bc2a69f |
+| Pivot reciprocal latency | at most 16 cycles | 16 cycles, RTL assertion in every run | `scripts/bench_assert.sh` | bc2a69f |
+| Logic cells after synthesis (no buffers, ties) | plan 32,000 | 45,210, with 6,267 flops | route-3 | bc2a69f |
+| Instances / cell area, fill left out (own) | recorded | 66,175 / 1.041 mm2, macros 0.997 mm2 | route-3 | bc2a69f |
+| Utilization, cells and macros over the core (own) | 52% | 54.4% of the 2,370.24 x 1,580.04 um core | route-3 | bc2a69f |
+| Outline for 52% (RTL freeze) | about 3:2 | core 2,426.88 x 1,617.84 um, die 2,447.04 x 1,640.52 um | derived from route-3 | 1676324 and later |
 | Stepping B, instances touched | at most 1,000 | not run | | |
-
-Open: the horizon throughput (the sweep's lane organization), global-route overflow in the east
-pin channels, and everything after placement. `signoff/pending` lists the misses.
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), the IHP SG13G2 kit in `$PDK_ROOT`,
-Verilator 5, Icarus Verilog and Python 3 with NumPy.
+Verilator 5, Icarus Verilog, KLayout and Python 3 with NumPy.
 
 ## Use
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's self-tests, the bench
-with and without the RTL's assertions, mutants, the flow through global placement with its
-constraint and floorplan checks, and `signoff run --early` on the placed database.
+with and without the RTL's assertions, coverage, mutants, the flow through global placement
+with its constraint and floorplan checks, and `signoff run --early` on the placed database.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the checks above |
+| `make signoff NUM_CORES=8` | flow to GDS, `signoff run signoff/lecco_fdu.toml --record`, then the own checks; about 3 hours on this machine |
+| `make handoff` | GDS, LEF, netlist, SPEF and Liberty of each corner, SDC of each mode, in `build/handoff/` |
+| `make own-checks` | hand-off views, bench with assertions, scan shift, four-state reset and their bad-input tests, utilization, clock report |
+| `make finish` | the flow to `6_final.odb` and `6_final.gds` (stages: `place`, `cts`, `global-route`, `route`) |
 | `make model` | regenerates `rtl/fdu_program_rom.sv` and `tests/cases/` from the model |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make place` | synthesis, floorplan, scan swap, placement, repair, detailed placement |
-| `make picture` | `runs/place.png` from the placed database |
+| `make power-sources` | regenerates `signoff/power_sources.toml` from the final database |
+
+Runs repeat exactly only at one thread count; the recorded runs use `NUM_CORES=8`.
 
 ## Layout of the repository
 
@@ -68,5 +93,7 @@ constraint and floorplan checks, and `signoff run --early` on the placed databas
 - `model/`: the bit-exact reference model, the program generator and the case generator.
 - `tb/`, `tests/cases/`: the testbench and its generated cases.
 - `constraints/`: one SDC per mode. `flow/`: the ORFS configuration and our hooks.
-- `scripts/`: the project's own checks. `signoff/`: the sign-off configuration and pending list.
+- `scripts/`: the project's own checks and the hand-off script. `signoff/`: the sign-off
+  configuration, the generated feed points (`power_sources.toml`) and the pending list.
+- `tb/netlist/`: the gate-level scan-shift and reset simulations.
 - `runs/`: the run table and records.

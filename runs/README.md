@@ -1,8 +1,8 @@
 # Runs
 
 One row per run that decided something. Setup figures are at the slow corner (1.08 V, 125 C) with
-5% derate and 0.22 ns uncertainty, ideal clock, placement parasitics, at the base period of
-7.40 ns unless marked. Cells are after synthesis, without ABC's buffers and ties. Utilization is
+5% derate and 0.22 ns uncertainty, at the base period of 7.40 ns unless marked: ideal clock and
+placement parasitics for the place runs, sign-off's extracted timing for the routed runs. Cells are after synthesis, without ABC's buffers and ties. Utilization is
 standard cells and macros over the core. Overflow and DRC need global and detailed routing; a dash
 means the stage was not reached.
 
@@ -13,3 +13,5 @@ means the stage was not reached.
 | place-fix2 | 8810b49 | detailed placement, then global route for the report | -1.13 (-1.40 at 7.13 ns) | -15.1 (-28.6 at 7.13 ns) | not judged | 231 (Metal5 150, Metal4 29, TopMetal1 31, Metal3 21) | - | 46,298 | 1.934 mm2 (59.5%) | place-trial.rst |
 | place-fix3 | 3dadf9a | detailed placement, then global route for the report | -0.27 (-0.54 at 7.13 ns) | -0.3 (-1.9 at 7.13 ns) | not judged | 328 (Metal5 162, Metal4 77, TopMetal1 62, Metal3 26, Metal2 1) | - | 45,690 | 1.924 mm2 (59.2%) | place-trial.rst |
 | route-1 | 8990881 | global routing, stopped without convergence | 0.00 after the tree (-0.49 at placement) | 0.0 after the tree (-1.1 at placement) | met at both corners after the tree (placement parasitics), 958 hold buffers | 42 to 92, swinging, at the LX2/LA2 channel mouth | - | 45,692 | 1.931 mm2 (51.6%) | route-1.rst |
+| route-2 | 660235d, `make signoff` in a fresh clone | GDS and whole sign-off | -1.196 | not read | -0.082 ns at fast (5 endpoints) | 0 | 0 (router), 1 supply short | 45,692 | 54% | route-3.rst |
+| route-3 | bc2a69f, `make signoff` in a fresh clone | GDS and whole sign-off | -1.107 | -5.95 | -0.0015 ns at fast (1 endpoint) | 0 | 0 (router), 1 supply short | 45,210 | 2.038 mm2 (54.4%) | route-3.rst |
