@@ -105,8 +105,16 @@ sdc, power, ir. Failed, and listed in ``signoff/pending``:
   and 96 macro inputs differ. ``equiv`` (final against synthesized netlist) and ``gatesim`` (the
   bench on both netlists) pass, so we take it as a naming gap in synthesis, not yet shown.
 
-``drc``, ``levels``, ``goals`` and ``record`` had not finished when this record was written; the
-README's table says which verdicts are in.
+``drc``, ``levels``, ``goals`` and ``record`` had no verdict when the runs were stopped: the kit's
+deck runs in parallel parts, which took over 90 minutes on run route-2 and were still going. On
+route-2 the finished parts (front end, back end, wells and four of six extra decks) gave 8
+markers, all NW.b1 (p-well between n-wells of different nets under 1.8 um), where the rows meet
+a macro: the east macros' west edges and the west macros' pin edges::
+
+    'NW.b1' ['polygon: (1784.46,1073.6;1784.46,1146.94;1786.12,1146.94;1786.12,1073.6)']
+
+The rows need a halo of about 2 um at the macro edges. ``runs/signoff.csv`` was not written,
+since ``--record`` writes it at the end of the run.
 
 Next
 ----
@@ -118,4 +126,5 @@ Next
   (0.47 ns at the fast corner now) further ahead of a register tree of 1.22 ns.
 - Keep the register names of ``u_xform.element_q`` through synthesis so that ``rtl`` can pair
   them.
+- Row halos of about 2 um at the macro edges (NW.b1).
 - The next run uses the outline derived from this run's cells (core 2,426.88 x 1,617.84 um).

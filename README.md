@@ -16,12 +16,12 @@ channel blockages hatched.
 **Status: RTL frozen (commit bc2a69f), first routed pass, not signed off.** `make signoff` has run
 from a clean checkout to GDS and through the sign-off (run `route-3`), where every check but
 `drc`, `levels`, `goals` and `record` has a verdict; the deck run was still going when the runs
-were stopped. Routing is clean
-and antenna-free and IR drop, power, equivalence, gate-level bench and scan are in, but setup
-at the slow corner, slew and capacitance on long routed nets, one hold endpoint, one supply
-short (fixed in the grid script, not rerun), the netlist-to-RTL register match, hold cells at
-macro inputs and the horizon throughput are open. `signoff/pending` lists every miss with its
-cause. The stepping-B ECO rounds are not run yet.
+were stopped. Global and detailed routing are clean and free of antennas, and IR drop, power,
+equivalence, the gate-level bench and scan pass. Open: setup at the slow corner, slew and
+capacitance on long routed nets, one hold endpoint, one supply short (fixed in the grid script,
+not rerun), well spacing at the macro edges (DRC, partial), the netlist-to-RTL register match,
+hold cells at macro inputs and the horizon throughput. `signoff/pending` lists every miss with
+its cause. The stepping-B ECO rounds are not run yet.
 
 ## Targets and measured results
 
@@ -45,7 +45,7 @@ bc2a69f (`runs/route-3.rst`).
 | Global-route overflow | 0 | 0 (`runs/congestion.png`) | route-3 | bc2a69f |
 | Detailed-route violations / antennas | 0 / 0 | 0 / 0 | route-3 | bc2a69f |
 | Routing check (opens, shorts) | 0 | 1 short, VDD to VSS on Metal5 (grid fixed in 1676324) | route-3 | bc2a69f |
-| DRC | 0 | not finished (the kit's deck ran over an hour and was stopped) | route-3 | bc2a69f |
+| DRC | 0 | no verdict (deck stopped); route-2: 8 NW.b1 markers in the finished parts | route-2, route-3 | 660235d, bc2a69f |
 | LVS | clean | 1 short, VDD to VSS (same cause) | route-3 | bc2a69f |
 | Netlist against RTL (`rtl`) | proved or simulated equal | 5,103 of 5,918 next states differ with 1,009 RTL registers unpaired | route-3 | bc2a69f |
 | Scan shift, every chain (own) | pass | 8 chains of 783 or 784, all pass | route-3 | bc2a69f |
