@@ -61,6 +61,7 @@ export SCAN_CHAINS = 8
 # MACROS AND GRID
 export MACRO_PLACEMENT_TCL = $(LECCO_FLOW)/macros.tcl
 export PDN_TCL = $(LECCO_FLOW)/pdn.tcl
+export TAPCELL_TCL = $(LECCO_FLOW)/tapcell.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -71,6 +72,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Setup is repaired with 0.2 ns of margin so that the later 7.13 ns stepping starts from positive slack.
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.05
+# Slew and capacitance are repaired to 80% of their limits: in run route-3 the routed wires
+# exceeded the global-route estimate, and sign-off read slew up to 3.50 ns against 2.51 ns and
+# capacitance up to 377 fF against 300 fF on nets that global-route repair had left within the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_RESIZE_TCL = $(LECCO_FLOW)/repair_place.tcl
 # The flow drops SETUP_SLACK_MARGIN in the placement stage, so the resize hook reads this copy.
 export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)

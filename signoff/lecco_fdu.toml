@@ -5,12 +5,15 @@ patience = 4
 
 [vars]
 variant = "base"
-results = "build/lecco_fdu/results/ihp-sg13g2/lecco_fdu/$variant"
+results = "build/lecco_fdu/results/ihp-sg13g2/lecco_fdu"
+# The final database is the post-route repair's (eco/eco.sh), in the variant's folder "-eco".
+# The repair itself reads sign-off's extraction of the routed database with -D stage= .
+stage = "-eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+synth = "$results/$variant/1_2_yosys.v"
+odb = "$results/$variant$stage/6_final.odb"
+gds = "$results/$variant$stage/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,6 +22,12 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The kit's extra rule decks are left out, as a release run leaves them out over 10,000 cells. On
+# run route-3 they ran on one thread each; two took 33 minutes and two others had not ended after
+# 42 minutes when the run was stopped. The main decks run in full.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -1,0 +1,126 @@
+# POST-ROUTE REPAIR ON THE ROUTED DATABASE
+# One ECO round against the parasitics that sign-off extracts from the routed layout: slew and
+# capacitance, then setup, then hold, with both corners loaded and each corner's SPEF read for it.
+# New and resized cells are legalized with all other cells locked, only the nets whose pins changed
+# or moved lose their wires, and global and detailed routing are run incrementally. Fill and the
+# supply connections are put back, and the database is written for the flow's final report.
+#
+# Environment: ECO_ODB (routed database with fill), ECO_SPEF_SLOW, ECO_SPEF_FAST (extracted),
+# ECO_SDC (functional SDC), ECO_OUT (database written), ECO_REPORT (summary written),
+# FASTROUTE_TCL, FILL_CELLS, DONT_USE_CELLS, SETUP_MARGIN, HOLD_MARGIN, SLEW_MARGIN, CAP_MARGIN.
+
+proc need { name } {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    error "post_route: $name is not set"
+  }
+  return $::env($name)
+}
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/scripts/corner_libs.tcl
+read_both_corners
+read_db [need ECO_ODB]
+set ::clock_tree_built 1
+read_sdc [need ECO_SDC]
+set_propagated_clock [all_clocks]
+read_spef -corner slow [need ECO_SPEF_SLOW]
+read_spef -corner fast [need ECO_SPEF_FAST]
+set_dont_use [need DONT_USE_CELLS]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set report [open [need ECO_REPORT] w]
+proc figures { label } {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set tns [sta::total_negative_slack_cmd max]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set line [format "%-7s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns, slew violations %d, capacitance violations %d" \
+    $label [expr { $setup * 1e9 }] [expr { $tns * 1e9 }] [expr { $hold * 1e9 }] $slew $cap]
+  puts $::report $line
+  flush $::report
+  utl::info FLW 600 $line
+}
+figures before
+
+# STATE BEFORE THE EDITS
+set block [ord::get_db_block]
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+source [need FASTROUTE_TCL]
+global_route -start_incremental
+
+# REPAIR
+repair_design -slew_margin [need SLEW_MARGIN] -cap_margin [need CAP_MARGIN] -verbose
+repair_timing -setup -setup_margin [need SETUP_MARGIN] -verbose
+repair_timing -hold -hold_margin [need HOLD_MARGIN] -verbose
+figures repaired
+
+# LEGALIZATION OF NEW AND RESIZED CELLS
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
+    lappend changed $inst
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0 } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+set moved 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+    continue
+  }
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+set line "edits: [llength $changed] cells new or resized, $moved cells new, resized or moved, [dict size $nets] nets to route, $destroyed wires removed"
+puts $report $line
+utl::info FLW 601 $line
+
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc [file rootname [need ECO_REPORT]]_drc.rpt
+if { [repair_antennas] } {
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc [file rootname [need ECO_REPORT]]_drc.rpt
+}
+check_antennas
+
+# FILL AND SUPPLIES
+filler_placement [need FILL_CELLS]
+global_connect
+check_placement -verbose
+
+# The routed timing is read from the final report's extraction and from sign-off, not here.
+close $report
+write_db [need ECO_OUT]
