@@ -64,7 +64,7 @@ OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no
 eco: finish
 	$(MAKE) $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb eco/eco.sh eco/post_route.tcl
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb eco/eco.sh eco/post_route.tcl eco/antennas.tcl
 	FLOW_WORK_HOME=$(FLOW_WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
 	  bash eco/eco.sh
 

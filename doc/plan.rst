@@ -613,6 +613,23 @@ Runs ``route-1`` to ``route-3`` used a first estimate, a core of 2,370.24 x 1,58
   the center column at about 4.5 um pitch; south pins at the center of the south edge. Routing
   on Metal2 to TopMetal1.
 
+Routing and repair
+------------------
+
+Global routing keeps 65% of the Metal2 tracks, 50% of Metal3 and 15% of the layers above in
+reserve, with lighter reserves in the pin channels. Rows stop 3 um short of every macro, so that
+the p-well between a macro's n-well and the cells' n-well stays above the 1.8 um of rule NW.b1.
+The repairs after placement, the tree and global routing hold slew and capacitance to 80% of the
+Liberty limits, because routed wires come out longer than the global-route estimate.
+
+The routed database then gets one repair round against sign-off's own extraction
+(``eco/eco.sh``). With both corners loaded and each corner's SPEF read, slew and capacitance are
+repaired with 10% margin, setup with 0.05 ns and hold with 0.02 ns. New and resized cells are
+legalized with every other cell locked, only the nets whose pins changed lose their wires, and
+global and detailed routing run incrementally, with antenna repair and fill after. The flow's
+final report and GDS steps finish the result as variant ``base-eco``, which sign-off, the own
+checks and the hand-off views read.
+
 Cell and area budget
 --------------------
 

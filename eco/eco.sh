@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # POST-ROUTE REPAIR STAGE
 # 1. sign-off's own extraction of the routed database (signoff run --only parasitics),
-# 2. one repair round on it (eco/post_route.tcl), written as 6_1_fill.odb of the variant
-#    $FLOW_VARIANT-eco,
+# 2. one repair round on it (eco/post_route.tcl), then antenna repair and fill (eco/antennas.tcl),
+#    written as 6_1_fill.odb of the variant $FLOW_VARIANT-eco,
 # 3. the flow's final report and GDS steps on that variant.
 # Any step that fails stops the stage.
 set -euo pipefail
@@ -33,18 +33,27 @@ mkdir -p "$eco" "$eco_reports" "$eco_logs"
 cp "$base/1_2_yosys.v" "$eco/"
 cp "$base/6_final.sdc" "$eco/5_route.sdc"
 cp "$base/6_final.sdc" "$eco/6_1_fill.sdc"
+PLATFORM_DIR="$FLOW_HOME/platforms/ihp-sg13g2" \
 ECO_ODB="$base/6_final.odb" \
 ECO_SPEF_SLOW="$parasitics/parasitics/slow_1p08V_125C.spef" \
 ECO_SPEF_FAST="$parasitics/parasitics/fast_1p32V_m40C.spef" \
 ECO_SDC=constraints/func.sdc \
-ECO_OUT="$eco/6_1_fill.odb" \
+ECO_OUT="$eco/5_eco_route.odb" \
 ECO_REPORT="$eco_reports/eco.txt" \
+ECO_DRC="$eco_reports/eco_drc.rpt" \
 FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 SETUP_MARGIN=0.05 HOLD_MARGIN=0.02 SLEW_MARGIN=10 CAP_MARGIN=10 \
-PLATFORM_DIR="$FLOW_HOME/platforms/ihp-sg13g2" \
   openroad -exit -no_splash -threads "$NUM_CORES" -log "$eco_logs/eco.log" eco/post_route.tcl
+[ -s "$eco/5_eco_route.odb" ] || { echo "eco: no repaired database" >&2; exit 1; }
+
+ECO_ROUTED="$eco/5_eco_route.odb" \
+ECO_OUT="$eco/6_1_fill.odb" \
+ECO_REPORT="$eco_reports/eco.txt" \
+ECO_DRC="$eco_reports/eco_drc.rpt" \
+ECO_ANTENNAS="$eco_reports/eco_antennas.log" \
+FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+  openroad -exit -no_splash -threads "$NUM_CORES" -log "$eco_logs/eco_antennas.log" eco/antennas.tcl
 [ -s "$eco/6_1_fill.odb" ] || { echo "eco: no repaired database" >&2; exit 1; }
 
 # 3. FINAL REPORT AND GDS OF THE REPAIRED DATABASE

@@ -1,13 +1,7 @@
-# POST-ROUTE REPAIR ON THE ROUTED DATABASE
-# One ECO round against the parasitics that sign-off extracts from the routed layout: slew and
-# capacitance, then setup, then hold, with both corners loaded and each corner's SPEF read for it.
-# New and resized cells are legalized with all other cells locked, only the nets whose pins changed
-# or moved lose their wires, and global and detailed routing are run incrementally. Fill and the
-# supply connections are put back, and the database is written for the flow's final report.
-#
-# Environment: ECO_ODB (routed database with fill), ECO_SPEF_SLOW, ECO_SPEF_FAST (extracted),
-# ECO_SDC (functional SDC), ECO_OUT (database written), ECO_REPORT (summary written),
-# FASTROUTE_TCL, FILL_CELLS, DONT_USE_CELLS, SETUP_MARGIN, HOLD_MARGIN, SLEW_MARGIN, CAP_MARGIN.
+# One repair round against the parasitics that sign-off extracts from the routed layout, with both
+# corners loaded and each corner's SPEF read for it. New and resized cells are legalized with all
+# other cells locked, and only the nets whose pins changed or moved lose their wires before the
+# incremental global and detailed route. eco/antennas.tcl then repairs antennas and fills.
 
 proc need { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -110,17 +104,6 @@ puts $report $line
 utl::info FLW 601 $line
 
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc [file rootname [need ECO_REPORT]]_drc.rpt
-if { [repair_antennas] } {
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc [file rootname [need ECO_REPORT]]_drc.rpt
-}
-check_antennas
-
-# FILL AND SUPPLIES
-filler_placement [need FILL_CELLS]
-global_connect
-check_placement -verbose
-
-# The routed timing is read from the final report's extraction and from sign-off, not here.
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc [need ECO_DRC]
 close $report
 write_db [need ECO_OUT]
