@@ -50,6 +50,43 @@ global_route -start_incremental
 
 # REPAIR
 repair_design -slew_margin [need SLEW_MARGIN] -cap_margin [need CAP_MARGIN] -verbose
+
+# CAPACITANCE LEFT OVER
+# repair_design judges wires by its own estimate, not by the SPEF, so it leaves long routed nets
+# over the limit (macro outputs at the fast corner, lane write-back registers). Each such driver
+# gets a buffer next to its pin that takes over the net.
+with_output_to_variable violators { report_check_types -max_capacitance -violators }
+set drivers {}
+foreach line [split $violators "\n"] {
+  if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+    lappend drivers $pin_name
+  }
+}
+set buffered 0
+set dbu [$block getDbUnitsPerMicron]
+foreach pin_name [lsort -unique $drivers] {
+  set split [string last "/" $pin_name]
+  set inst_name [string range $pin_name 0 [expr { $split - 1 }]]
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr { $split + 1 }] end]]
+
+  # The database keeps the escapes of flattened names; bus nets need them added for the lookup
+  set net_name [[$iterm getNet] getName]
+  if { [string first "\\\[" $net_name] < 0 } {
+    set net_name [string map {[ \\[ ] \\]} $net_name]
+  }
+  set xy [$iterm getAvgXY]
+  set location [list [expr { [lindex $xy 1] / double($dbu) }] [expr { [lindex $xy 2] / double($dbu) }]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -location $location \
+    -buffer_name eco_load_buffer_$buffered -net_name eco_load_net_$buffered
+  incr buffered
+}
+set line "capacitance: [llength [lsort -unique $drivers]] drivers over the limit after repair_design, $buffered buffered at the pin"
+puts $report $line
+utl::info FLW 603 $line
 repair_timing -setup -setup_margin [need SETUP_MARGIN] -verbose
 repair_timing -hold -hold_margin [need HOLD_MARGIN] -verbose
 figures repaired
