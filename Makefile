@@ -4,7 +4,7 @@ NUM_CORES ?= 4
 SIGNOFF := signoff run signoff/lecco_fdu.toml -D variant=$(VARIANT)
 export TMPDIR := /tmp
 
-.PHONY: all model program cases model-test bench mutants coverage bench-assert picture place-report ci clean \
+.PHONY: all model program cases model-test bench mutants coverage bench-assert picture route-pictures place-report ci clean \
   signoff handoff own-checks utilization clock-report power-sources eco
 
 all: place
@@ -42,6 +42,11 @@ DETAILED_ODB = $(FLOW_RESULTS)/3_place.odb
 
 picture:
 	openroad -python -exit -no_splash scripts/layout_png.py $(DETAILED_ODB) runs/place.png
+
+# Final layout, and the routing congestion map that the flow's final report draws, scaled down
+route-pictures:
+	openroad -python -exit -no_splash scripts/layout_png.py $(FINAL_ODB) runs/route.png
+	convert $(FLOW_REPORTS)/final_congestion.webp.png -resize 900x runs/congestion.png
 
 place-report:
 	REPORT_ODB=$(DETAILED_ODB) REPORT_SDC=$(FLOW_RESULTS)/3_place.sdc REPORT_OUT=$(FLOW_REPORTS)/place_report \

@@ -17,10 +17,16 @@ read_db [need ECO_ODB]
 set ::clock_tree_built 1
 read_sdc [need ECO_SDC]
 set_propagated_clock [all_clocks]
+set_dont_use [need DONT_USE_CELLS]
+
+# PARASITICS
+# Every net gets the placement estimate first, and the SPEF then replaces it on the routed nets.
+# The resizer re-estimates the nets that it changes; with the SPEF alone it judged them by wire-load models,
+# and the fanout buffers that repair_design added cost 1.37 ns of setup unseen (run route-4).
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 read_spef -corner slow [need ECO_SPEF_SLOW]
 read_spef -corner fast [need ECO_SPEF_FAST]
-set_dont_use [need DONT_USE_CELLS]
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 set report [open [need ECO_REPORT] w]
 proc figures { label } {
