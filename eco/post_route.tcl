@@ -19,15 +19,6 @@ read_sdc [need ECO_SDC]
 set_propagated_clock [all_clocks]
 set_dont_use [need DONT_USE_CELLS]
 
-# PARASITICS
-# Every net gets the placement estimate first, and the SPEF then replaces it on the routed nets.
-# The resizer re-estimates the nets that it changes; with the SPEF alone it judged them by wire-load models,
-# and the fanout buffers that repair_design added cost 1.37 ns of setup unseen (run route-4).
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-read_spef -corner slow [need ECO_SPEF_SLOW]
-read_spef -corner fast [need ECO_SPEF_FAST]
-
 set report [open [need ECO_REPORT] w]
 proc figures { label } {
   set setup [sta::worst_slack_cmd max]
@@ -41,7 +32,6 @@ proc figures { label } {
   flush $::report
   utl::info FLW 600 $line
 }
-figures before
 
 # STATE BEFORE THE EDITS
 set block [ord::get_db_block]
@@ -54,13 +44,26 @@ foreach inst [$block getInsts] {
 source [need FASTROUTE_TCL]
 global_route -start_incremental
 
+# PARASITICS
+# Every net gets the placement estimate first, and the SPEF then replaces it on the routed nets.
+# The resizer re-estimates the nets that it changes. With the SPEF alone it judged them by
+# wire-load models, and the fanout buffers that repair_design added cost 1.37 ns of setup unseen
+# (run route-4). The estimate follows the start of incremental routing, which stops with
+# EST-0104 otherwise.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+read_spef -corner slow [need ECO_SPEF_SLOW]
+read_spef -corner fast [need ECO_SPEF_FAST]
+
+figures before
+
 # REPAIR
 repair_design -slew_margin [need SLEW_MARGIN] -cap_margin [need CAP_MARGIN] -verbose
 
 # CAPACITANCE LEFT OVER
-# repair_design judges wires by its own estimate, not by the SPEF, so it leaves long routed nets
-# over the limit (macro outputs at the fast corner, lane write-back registers). Each such driver
-# gets a buffer next to its pin that takes over the net.
+# repair_design leaves some long routed nets over the limit (macro outputs at the fast corner,
+# lane write-back registers). Each such driver gets a buffer next to its pin that takes over the
+# net.
 with_output_to_variable violators { report_check_types -max_capacitance -violators }
 set drivers {}
 foreach line [split $violators "\n"] {
