@@ -25,6 +25,7 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
+export SYNTH_CANONICALIZE_TCL = $(LECCO_FLOW)/synth_registers.tcl
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 # ABC maps for stepping B (7.13 ns) while the SDC holds the base period of 7.40 ns.
