@@ -20,12 +20,14 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # East-west over the whole core and the macros, in a grid of their own because pdngen's channel
 # repair rejects a strap layer that runs parallel to the rails. Eight rows (30.24 um) between
 # straps of one net puts one VDD strap across the 38.8 um tall VDD! pins of every macro. Each
-# strap is centred on a rail of its own net (VDD on the first VDD rail, VSS three rows
-# above VDD), so no rail loses its via stacks under a strap of the other net. pdngen starts
+# strap is centred on a rail of its own net (VDD on a VDD rail, VSS three rows above
+# VDD), so no rail loses its via stacks under a strap of the other net. pdngen starts
 # with the ground net unless told, which put every strap on a rail of the other net and the
-# rails' via stacks through it (a VDD to VSS short in run route-2).
+# rails' via stacks through it (a VDD to VSS short in run route-2). The first VDD strap sits on
+# the second VDD rail, so that no strap is cut by the core's top edge: at an offset of 3.78 um
+# the last VSS strap was, and its TopVia1 cuts broke TV1.a (run route-4).
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -spacing 9.34 -pitch 30.24 -offset 3.78 -starts_with POWER
+add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -spacing 9.34 -pitch 30.24 -offset 11.34 -starts_with POWER
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # MACRO GRID
