@@ -46,7 +46,7 @@ picture:
 # Final layout, and the routing congestion map that the flow's final report draws, scaled down
 route-pictures:
 	openroad -python -exit -no_splash scripts/layout_png.py $(FINAL_ODB) runs/route.png
-	convert $(FLOW_REPORTS)/final_congestion.webp.png -resize 900x runs/congestion.png
+	convert $(FLOW_REPORTS)/final_congestion.webp.png -resize 600x -colors 32 runs/congestion.png
 
 place-report:
 	REPORT_ODB=$(DETAILED_ODB) REPORT_SDC=$(FLOW_RESULTS)/3_place.sdc REPORT_OUT=$(FLOW_REPORTS)/place_report \

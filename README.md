@@ -9,25 +9,24 @@ Tcl hooks.
 
 ![Routed lecco_fdu](runs/route.png)
 
-Routed database of run `route-3` (commit bc2a69f): macros purple, lanes and reciprocal green,
+Routed and repaired database of run `route-4b` (commit fe13b5f): macros purple, lanes and reciprocal green,
 sequencer, crossbar and transform builder orange, ingress and egress blue, other cells grey,
 channel blockages hatched.
 
-**Status: RTL frozen (commit bc2a69f), first routed pass, not signed off.** `make signoff` has run
-from a clean checkout to GDS and through the sign-off (run `route-3`), where every check but
-`drc`, `levels`, `goals` and `record` has a verdict; the deck run was still going when the runs
-were stopped. Global and detailed routing are clean and free of antennas, and IR drop, power,
-equivalence, the gate-level bench and scan pass. Open: setup at the slow corner, slew and
-capacitance on long routed nets, one hold endpoint, one supply short (fixed in the grid script,
-not rerun), well spacing at the macro edges (DRC, partial), the netlist-to-RTL register match,
-hold cells at macro inputs and the horizon throughput. `signoff/pending` lists every miss with
-its cause. The stepping-B ECO rounds are not run yet.
+**Status: RTL frozen (commit bc2a69f), routed with a post-route repair stage, not signed off.**
+`make signoff` ran to the end on run `route-4b` (commit fe13b5f, on the flow results of run
+`route-4`) and every check has a verdict: SIGNOFF FAIL with 24 checks passed. Setup and hold are
+met at both corners in both modes, routing, LVS, IR drop, equivalence, the gate-level bench, scan
+shift and the reset simulation pass. Open: three electrical pins, 26 TV1.a markers (grid fixed
+in bf762ce, not yet routed), the netlist-to-RTL register match (synthesis hook committed after
+the run, shown on a floorplan database only), hold cells at macro inputs and the horizon
+throughput, each in `signoff/pending`. Flow and grid commits after fe13b5f have not been
+through a routed run. The stepping-B ECO rounds are not run yet.
 
 ## Targets and measured results
 
 Timing is sign-off's, with extracted parasitics, 5% derate and the specification's
-uncertainty; the base period is 7.40 ns. Run `route-3` is `make signoff NUM_CORES=8` on commit
-bc2a69f (`runs/route-3.rst`).
+uncertainty; the base period is 7.40 ns. Runs `route-4` and `route-4b` are in `runs/route-4.rst`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -35,28 +34,28 @@ bc2a69f (`runs/route-3.rst`).
 | Line / branch coverage | 90% / 90% | 98.3% / 97.2% | route-3 | bc2a69f |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | route-3 | bc2a69f |
 | `bench_horizon_cycles` | at most 8,448 | 47,843 | route-3 | bc2a69f |
-| Setup WNS / TNS, `func`, slow | 0 | -1.107 ns / -5.95 ns (22 endpoints) | route-3 | bc2a69f |
-| Setup WNS / TNS, `func`, fast | 0 | met / 0 | route-3 | bc2a69f |
-| Setup WNS / TNS, `shift`, slow and fast | 0 | met / 0 | route-3 | bc2a69f |
-| Hold WNS, `func` and `shift`, slow | 0 | +0.044 ns | route-3 | bc2a69f |
-| Hold WNS / TNS, `func` and `shift`, fast | 0 | -0.0015 ns / -0.0015 ns (1 endpoint) | route-3 | bc2a69f |
-| Slew / capacitance | Liberty's | 83 / 101 pins over at slow, 25 macro outputs over at fast | route-3 | bc2a69f |
-| Static IR drop, fed at the chip strap crossings | 3% per rail | VDD 0.11%, VSS 0.12% | route-3 | bc2a69f |
-| Global-route overflow | 0 | 0 (`runs/congestion.png`) | route-3 | bc2a69f |
-| Detailed-route violations / antennas | 0 / 0 | 0 / 0 | route-3 | bc2a69f |
-| Routing check (opens, shorts) | 0 | 1 short, VDD to VSS on Metal5 (grid fixed in 1676324) | route-3 | bc2a69f |
-| DRC | 0 | no verdict (deck stopped); route-2: 8 NW.b1 markers in the finished parts | route-2, route-3 | 660235d, bc2a69f |
-| LVS | clean | 1 short, VDD to VSS (same cause) | route-3 | bc2a69f |
-| Netlist against RTL (`rtl`) | proved or simulated equal | 5,103 of 5,918 next states differ with 1,009 RTL registers unpaired | route-3 | bc2a69f |
+| Setup WNS / TNS, `func`, slow | 0 | +0.067 ns / 0 | route-4b | fe13b5f |
+| Setup WNS / TNS, `func`, fast | 0 | +1.830 ns / 0 | route-4b | fe13b5f |
+| Setup WNS / TNS, `shift`, slow and fast | 0 | +1.576 / +1.830 ns | route-4b | fe13b5f |
+| Hold WNS, `func` and `shift`, slow | 0 | +0.113 ns | route-4b | fe13b5f |
+| Hold WNS / TNS, `func` and `shift`, fast | 0 | +0.054 ns / 0 | route-4b | fe13b5f |
+| Slew / capacitance / fanout | Liberty's | 1 / 1 / 1 pins over | route-4b | fe13b5f |
+| Static IR drop, fed at the chip strap crossings | 3% per rail | VDD 0.116%, VSS 0.131% | route-4b | fe13b5f |
+| Global-route overflow | 0 | 0 (`runs/congestion.png`) | route-4 | b3bc16a |
+| Detailed-route violations / antennas | 0 / 0 | 0 / 0 | route-4b | fe13b5f |
+| Routing check (opens, shorts) | 0 | 0 / 0 | route-4b | fe13b5f |
+| DRC (main decks; extra decks not run) | 0 | 26 TV1.a (grid fixed in bf762ce, not routed) | route-4b | fe13b5f |
+| LVS | clean | clean | route-4b | fe13b5f |
+| Netlist against RTL (`rtl`) | proved or simulated equal | 5,109 of 5,908 next states differ | route-4b | fe13b5f |
 | Scan shift, every chain (own) | pass | 8 chains of 783 or 784, all pass | route-3 | bc2a69f |
 | Four-state reset after a random scan load (own) | no unknown control output | pass | route-3 | bc2a69f |
-| Register skew / insertion, slow (own) | recorded | 0.64 ns / 2.60 ns mean | route-3 | bc2a69f |
-| Macro clock lead, slow / fast (own) | about 1.1 ns at slow | 1.72 / 0.76 ns mean | route-3 | bc2a69f |
-| Hold cells at macro inputs (own) | at most 500 | 678 | route-3 | bc2a69f |
+| Register skew / insertion, slow (own) | recorded | 0.66 ns / 2.72 ns mean | route-4b | fe13b5f |
+| Macro clock lead, slow / fast (own) | about 1.1 ns at slow | 1.89 / 0.81 ns mean | route-4b | fe13b5f |
+| Hold cells at macro inputs (own) | at most 500 | 562 | route-4b | fe13b5f |
 | Pivot reciprocal latency | at most 16 cycles | 16 cycles, RTL assertion in every run | `scripts/bench_assert.sh` | bc2a69f |
 | Logic cells after synthesis (no buffers, ties) | plan 32,000 | 45,210, with 6,267 flops | route-3 | bc2a69f |
-| Instances / cell area, fill left out (own) | recorded | 66,175 / 1.041 mm2, macros 0.997 mm2 | route-3 | bc2a69f |
-| Utilization, cells and macros over the core (own) | 52% | 54.4% of the 2,370.24 x 1,580.04 um core | route-3 | bc2a69f |
+| Instances / cell area, fill left out (own) | recorded | 66,525 / 1.048 mm2, macros 0.997 mm2 | route-4b | fe13b5f |
+| Utilization, cells and macros over the core (own) | 52% | 52.1% of the 2,426.88 x 1,617.84 um core | route-4b | fe13b5f |
 | Outline for 52% (RTL freeze) | about 3:2 | core 2,426.88 x 1,617.84 um, die 2,447.04 x 1,640.52 um | derived from route-3 | 1676324 and later |
 | Stepping B, instances touched | at most 1,000 | not run | | |
 

@@ -15,3 +15,5 @@ means the stage was not reached.
 | route-1 | 8990881 | global routing, stopped without convergence | 0.00 after the tree (-0.49 at placement) | 0.0 after the tree (-1.1 at placement) | met at both corners after the tree (placement parasitics), 958 hold buffers | 42 to 92, swinging, at the LX2/LA2 channel mouth | - | 45,692 | 1.931 mm2 (51.6%) | route-1.rst |
 | route-2 | 660235d, `make signoff` in a fresh clone | GDS and whole sign-off | -1.196 | not read | -0.082 ns at fast (5 endpoints) | 0 | 0 (router), 1 supply short | 45,692 | 54% | route-3.rst |
 | route-3 | bc2a69f, `make signoff` in a fresh clone | GDS and whole sign-off | -1.107 | -5.95 | -0.0015 ns at fast (1 endpoint) | 0 | 0 (router), 1 supply short | 45,210 | 2.038 mm2 (54.4%) | route-3.rst |
+| route-4 | b3bc16a flow, fc4a3ec repair, `make signoff` in a fresh clone | GDS, repair and whole sign-off | -2.004 | -72.19 | +0.054 | 0 | 26 (TV1.a), router 0 | 45,210 | 2.044 mm2 (52.1%) | route-4.rst |
+| route-4b | fe13b5f, `make signoff` on route-4's flow results | repair, whole sign-off, own checks | +0.067 | 0 | +0.054 | 0 | 26 (TV1.a), router 0 | 45,208 | 2.045 mm2 (52.1%) | route-4.rst |
