@@ -59,10 +59,32 @@ global_connect
 # The SDC is read again with the tree built, so that port delays count from the mean clock arrival.
 set ::clock_tree_built 1
 source $::env(LECCO_SDC)
+
+# CLOCK WIRE ESTIMATE
+# The platform's clock wire estimate has about four times the resistance of Metal4. On the tree
+# of run route-4 it read register insertion as 1.51 ns at the fast corner, where extraction of
+# the routed block gave 1.26 ns and a Metal4 estimate 1.24 ns.
+set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
+
+# MACRO INPUT HOLD
+# Hold at the macro data, address and control pins is left to the global-route and post-route
+# repairs. The placement estimate reads the macro branch's long wires as slow, so on run route-4
+# it read the macro lead as 0.42 ns at the fast corner (0.55 ns with the Metal4 estimate) against
+# 0.81 ns extracted, and this repair put 562 hold cells on macro inputs that met hold at the
+# extracted lead. The exception is removed again after the repair.
+set macro_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+  if { ![string match *_CLK [get_full_name $pin]] } {
+    lappend macro_inputs $pin
+  }
+}
+utl::info FLW 524 "Hold repair skips [llength $macro_inputs] macro input pins"
+set_false_path -hold -to $macro_inputs
 
 # REPAIR
 repair_timing_helper
+unset_path_exceptions -hold -to $macro_inputs
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -40,3 +40,7 @@ load_ff = 15
 [[goal]]
 figure = "bench_horizon_cycles"
 max = 8448
+
+[[goal]]
+figure = "die_area_um2"
+max = 4014500
