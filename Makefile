@@ -5,7 +5,7 @@ SIGNOFF := signoff run signoff/lecco_fdu.toml -D variant=$(VARIANT)
 export TMPDIR := /tmp
 
 .PHONY: all model program cases model-test bench mutants coverage bench-assert picture route-pictures place-report ci clean \
-  signoff handoff own-checks utilization clock-report power-sources eco
+  signoff handoff own-checks utilization clock-report power-sources
 
 all: place
 
@@ -57,30 +57,19 @@ place-report:
 # The whole sign-off of the final database, then the project's own checks. A failing sign-off
 # still runs the own checks, and the target fails at the end.
 SIGNOFF_OUT = build/signoff/full
-ECO_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/lecco_fdu/$(FLOW_VARIANT)-eco
-FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 OWN_OUT = build/own
 HANDOFF_OUT = build/handoff
 OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no_splash -threads $(NUM_CORES)
 
-# POST-ROUTE REPAIR
-# One repair round on the routed database against sign-off's extraction, finished by the flow's
-# final report and GDS steps in the variant $(FLOW_VARIANT)-eco (eco/eco.sh).
-eco: finish
-	$(MAKE) $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb eco/eco.sh eco/post_route.tcl eco/antennas.tcl
-	FLOW_WORK_HOME=$(FLOW_WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
-	  bash eco/eco.sh
-
-signoff: eco
+signoff: finish
 	$(SIGNOFF) --out $(SIGNOFF_OUT) --record; echo $$? > build/signoff/full.rc
 	$(MAKE) own-checks
 	exit $$(cat build/signoff/full.rc)
 
 own-checks: handoff
 	bash scripts/bench_assert.sh
-	$(MAKE) scan-shift reset-sim netsim-bad-input NETLIST=$(ECO_RESULTS)/6_final.v
+	$(MAKE) scan-shift reset-sim netsim-bad-input NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) utilization clock-report
 
 utilization:
@@ -101,10 +90,10 @@ power-sources:
 
 # HAND-OFF VIEWS
 # GDS, LEF, netlist, SPEF and Liberty of each corner, SDC of each mode, from the final database.
-handoff: eco
+handoff: finish
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_OUT)/lecco_fdu.gds
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_OUT)/lecco_fdu.gds
 	for corner in slow fast; do \
 	  HANDOFF_ODB=$(FINAL_ODB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_CORNER=$$corner \
 	    $(OPENROAD) -log $(HANDOFF_OUT)/$$corner.log scripts/handoff.tcl || exit 1; \

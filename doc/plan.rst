@@ -622,13 +622,21 @@ the p-well between a macro's n-well and the cells' n-well stays above the 1.8 um
 The repairs after placement, the tree and global routing hold slew and capacitance to 80% of the
 Liberty limits, because routed wires come out longer than the global-route estimate.
 
-The routed database then gets one repair round against sign-off's own extraction
-(``eco/eco.sh``). With both corners loaded and each corner's SPEF read, slew and capacitance are
-repaired with 10% margin, setup with 0.05 ns and hold with 0.02 ns. New and resized cells are
+The routed database then gets one repair round against sign-off's own extraction, as the last
+stage of the flow (``flow/repair.sh``, which replaces the flow's finish stage). With both corners
+loaded and each corner's SPEF read, slew and capacitance are repaired with 15% margin, setup with
+0.05 ns and hold with 0.02 ns. A second pass of the design-rule repair follows the timing repair,
+because hold cells and unbuffering leave new slew and fanout misses. New and resized cells are
 legalized with every other cell locked, only the nets whose pins changed lose their wires, and
 global and detailed routing run incrementally, with antenna repair and fill after. The flow's
-final report and GDS steps finish the result as variant ``base-eco``, which sign-off, the own
-checks and the hand-off views read.
+final report and GDS steps then write ``6_final`` of the variant, which sign-off, the own checks
+and the hand-off views read.
+
+The tree stage estimates clock wires as Metal4 and leaves hold at the macro inputs to the repairs
+after global and detailed routing. The placement estimate reads the long wires of the macro
+branch as slow, so it saw a macro lead of 0.42 ns at the fast corner where extraction gave
+0.81 ns (run ``route-4``), and hold repair at the tree stage put 562 hold cells on macro inputs
+that need none at the extracted lead.
 
 Cell and area budget
 --------------------

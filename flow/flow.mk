@@ -1,6 +1,7 @@
 LECCO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 NUM_CORES ?= 4
 FLOW_VARIANT ?= base
+VARIANT ?= base
 FLOW_WORK_HOME ?= $(LECCO_ROOT)/build/lecco_fdu
 FLOW_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/lecco_fdu/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK_HOME)/reports/ihp-sg13g2/lecco_fdu/$(FLOW_VARIANT)
@@ -36,9 +37,15 @@ global-route: cts
 route: global-route
 	$(ORFS) route
 
-# Fill, final report and the GDS of the final database
+# Post-route repair against sign-off's extraction, then antenna repair, fill, the final report
+# and the GDS (flow/repair.sh). The flow's own finish stage is replaced by it.
 finish: route
-	$(ORFS) finish
+	$(MAKE) -f $(LECCO_ROOT)/flow/flow.mk $(FLOW_RESULTS)/6_final.gds
+
+REPAIR_SCRIPTS = $(addprefix $(LECCO_ROOT)/flow/,repair.sh post_route.tcl antennas.tcl)
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(REPAIR_SCRIPTS)
+	FLOW_WORK_HOME=$(FLOW_WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
+	  bash $(LECCO_ROOT)/flow/repair.sh
 
 # Restart from a stage, for example: make flow-clean-place place
 .PHONY: flow-clean-%

@@ -1,4 +1,4 @@
-NETLIST ?= build/lecco_fdu/results/ihp-sg13g2/lecco_fdu/base-eco/6_final.v
+NETLIST ?= build/lecco_fdu/results/ihp-sg13g2/lecco_fdu/base/6_final.v
 
 # GATE-LEVEL SIMULATION
 .PHONY: scan-shift reset-sim netsim-bad-input

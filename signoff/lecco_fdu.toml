@@ -6,14 +6,14 @@ patience = 4
 [vars]
 variant = "base"
 results = "build/lecco_fdu/results/ihp-sg13g2/lecco_fdu"
-# The final database is the post-route repair's (eco/eco.sh), in the variant's folder "-eco".
-# The repair itself reads sign-off's extraction of the routed database with -D stage= .
-stage = "-eco"
+# The final database is the one after the post-route repair (flow/repair.sh). The repair itself
+# reads sign-off's extraction of the routed database, with -D final=5_route.
+final = "6_final"
 
 [files]
 synth = "$results/$variant/1_2_yosys.v"
-odb = "$results/$variant$stage/6_final.odb"
-gds = "$results/$variant$stage/6_final.gds"
+odb = "$results/$variant/$final.odb"
+gds = "$results/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,7 +1,7 @@
 # One repair round against the parasitics that sign-off extracts from the routed layout, with both
 # corners loaded and each corner's SPEF read for it. New and resized cells are legalized with all
 # other cells locked, and only the nets whose pins changed or moved lose their wires before the
-# incremental global and detailed route. eco/antennas.tcl then repairs antennas and fills.
+# incremental global and detailed route. flow/antennas.tcl then repairs antennas and fills.
 
 proc need { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -13,13 +13,13 @@ proc need { name } {
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/scripts/corner_libs.tcl
 read_both_corners
-read_db [need ECO_ODB]
+read_db [need REPAIR_ODB]
 set ::clock_tree_built 1
-read_sdc [need ECO_SDC]
+read_sdc [need REPAIR_SDC]
 set_propagated_clock [all_clocks]
 set_dont_use [need DONT_USE_CELLS]
 
-set report [open [need ECO_REPORT] w]
+set report [open [need REPAIR_REPORT] w]
 proc figures { label } {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
@@ -52,8 +52,8 @@ global_route -start_incremental
 # EST-0104 otherwise.
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-read_spef -corner slow [need ECO_SPEF_SLOW]
-read_spef -corner fast [need ECO_SPEF_FAST]
+read_spef -corner slow [need REPAIR_SPEF_SLOW]
+read_spef -corner fast [need REPAIR_SPEF_FAST]
 
 figures before
 
@@ -64,40 +64,57 @@ repair_design -slew_margin [need SLEW_MARGIN] -cap_margin [need CAP_MARGIN] -ver
 # repair_design leaves some long routed nets over the limit (macro outputs at the fast corner,
 # lane write-back registers). Each such driver gets a buffer next to its pin that takes over the
 # net.
-with_output_to_variable violators { report_check_types -max_capacitance -violators }
-set drivers {}
-foreach line [split $violators "\n"] {
-  if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
-    lappend drivers $pin_name
-  }
-}
 set buffered 0
-set dbu [$block getDbUnitsPerMicron]
-foreach pin_name [lsort -unique $drivers] {
-  set split [string last "/" $pin_name]
-  set inst_name [string range $pin_name 0 [expr { $split - 1 }]]
-  set inst [$block findInst $inst_name]
-  if { $inst eq "NULL" } {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+proc buffer_capacitance_violators { round } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  with_output_to_variable violators { report_check_types -max_capacitance -violators }
+  set drivers {}
+  foreach line [split $violators "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+      lappend drivers $pin_name
+    }
   }
-  set iterm [$inst findITerm [string range $pin_name [expr { $split + 1 }] end]]
+  foreach pin_name [lsort -unique $drivers] {
+    set split [string last "/" $pin_name]
+    set inst_name [string range $pin_name 0 [expr { $split - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr { $split + 1 }] end]]
 
-  # The database keeps the escapes of flattened names; bus nets need them added for the lookup
-  set net_name [[$iterm getNet] getName]
-  if { [string first "\\\[" $net_name] < 0 } {
-    set net_name [string map {[ \\[ ] \\]} $net_name]
+    # The database keeps the escapes of flattened names; bus nets need them added for the lookup
+    set net_name [[$iterm getNet] getName]
+    if { [string first "\\\[" $net_name] < 0 } {
+      set net_name [string map {[ \\[ ] \\]} $net_name]
+    }
+    set xy [$iterm getAvgXY]
+    set location [list [expr { [lindex $xy 1] / double($dbu) }] [expr { [lindex $xy 2] / double($dbu) }]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -location $location \
+      -buffer_name repair_load_buffer_$::buffered -net_name repair_load_net_$::buffered
+    incr ::buffered
   }
-  set xy [$iterm getAvgXY]
-  set location [list [expr { [lindex $xy 1] / double($dbu) }] [expr { [lindex $xy 2] / double($dbu) }]]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -location $location \
-    -buffer_name eco_load_buffer_$buffered -net_name eco_load_net_$buffered
-  incr buffered
+  set line "capacitance, $round: [llength [lsort -unique $drivers]] drivers over the limit after repair_design, buffered at the pin"
+  puts $::report $line
+  utl::info FLW 603 $line
 }
-set line "capacitance: [llength [lsort -unique $drivers]] drivers over the limit after repair_design, $buffered buffered at the pin"
-puts $report $line
-utl::info FLW 603 $line
+buffer_capacitance_violators first
+
 repair_timing -setup -setup_margin [need SETUP_MARGIN] -verbose
 repair_timing -hold -hold_margin [need HOLD_MARGIN] -verbose
+
+# DESIGN RULES AFTER THE TIMING REPAIR
+# Hold cells and unbuffering of the timing repair can leave new slew, fanout or capacitance
+# misses: in run route-4b a macro data pin ended 1 ps over its slew limit and a wire buffer drove
+# 11 loads against the kit's 8. A second pass of repair_design takes them.
+repair_design -slew_margin [need SLEW_MARGIN] -cap_margin [need CAP_MARGIN] -verbose
+buffer_capacitance_violators second
+set fanout [sta::max_fanout_violation_count]
+if { $fanout > 0 } {
+  report_check_types -max_fanout -violators
+  utl::warn FLW 604 "$fanout fanout violations left after repair_design"
+}
 figures repaired
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
@@ -150,6 +167,6 @@ puts $report $line
 utl::info FLW 601 $line
 
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc [need ECO_DRC]
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc [need REPAIR_DRC]
 close $report
-write_db [need ECO_OUT]
+write_db [need REPAIR_OUT]

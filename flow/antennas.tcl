@@ -9,20 +9,20 @@ proc need { name } {
   return $::env($name)
 }
 
-read_db [need ECO_ROUTED]
-set report [open [need ECO_REPORT] a]
+read_db [need REPAIR_ROUTED]
+set report [open [need REPAIR_REPORT] a]
 
 # ANTENNA REPAIR
 # The router is run once first, so that the repair works from its routes; it finds nothing to route.
-set route_args [list -droute_end_iter 64 -verbose 1 -output_drc [need ECO_DRC]]
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc [need REPAIR_DRC]]
 detailed_route {*}$route_args
 set rounds 0
-set violations [check_antennas -report_file [need ECO_ANTENNAS]]
+set violations [check_antennas -report_file [need REPAIR_ANTENNAS]]
 while { $violations && $rounds < 5 } {
   repair_antennas
   detailed_route {*}$route_args
   incr rounds
-  set violations [check_antennas -report_file [need ECO_ANTENNAS]]
+  set violations [check_antennas -report_file [need REPAIR_ANTENNAS]]
 }
 set line "antenna repair rounds: $rounds, nets over the ratio after them: $violations"
 puts $report $line
@@ -33,4 +33,4 @@ filler_placement [need FILL_CELLS]
 global_connect
 check_placement -verbose
 close $report
-write_db [need ECO_OUT]
+write_db [need REPAIR_OUT]

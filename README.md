@@ -74,11 +74,10 @@ with its constraint and floorplan checks, and `signoff run --early` on the place
 | Command | What it does |
 |---|---|
 | `make ci` | the checks above |
-| `make signoff NUM_CORES=8` | flow to GDS, the post-route repair, `signoff run signoff/lecco_fdu.toml --record`, then the own checks; about 4 hours on this machine |
+| `make signoff NUM_CORES=8` | flow to GDS with the post-route repair, `signoff run signoff/lecco_fdu.toml --record`, then the own checks; about 4 hours on this machine |
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty of each corner, SDC of each mode, in `build/handoff/` |
 | `make own-checks` | hand-off views, bench with assertions, scan shift, four-state reset and their bad-input tests, utilization, clock report |
-| `make finish` | the flow to `6_final.odb` and `6_final.gds` (stages: `place`, `cts`, `global-route`, `route`) |
-| `make eco` | one repair round on the routed database against sign-off's extraction (`eco/eco.sh`), finished as variant `base-eco`, which sign-off and the hand-off views read |
+| `make finish` | the flow to `6_final.odb` and `6_final.gds` (stages: `place`, `cts`, `global-route`, `route`, then the post-route repair of `flow/repair.sh` against sign-off's extraction) |
 | `make model` | regenerates `rtl/fdu_program_rom.sv` and `tests/cases/` from the model |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make power-sources` | regenerates `signoff/power_sources.toml` from the final database |
@@ -93,7 +92,7 @@ Runs repeat exactly only at one thread count; the recorded runs use `NUM_CORES=8
 - `model/`: the bit-exact reference model, the program generator and the case generator.
 - `tb/`, `tests/cases/`: the testbench and its generated cases.
 - `constraints/`: one SDC per mode. `flow/`: the ORFS configuration and our hooks.
-- `eco/`: the post-route repair stage on the routed database.
+- `eco/`: the stepping-B timing ECO rounds on a copy of the routed base database.
 - `scripts/`: the project's own checks and the hand-off script. `signoff/`: the sign-off
   configuration, the generated feed points (`power_sources.toml`) and the pending list.
 - `tb/netlist/`: the gate-level scan-shift and reset simulations.
