@@ -5,7 +5,8 @@ SIGNOFF := signoff run signoff/lecco_fdu.toml -D variant=$(VARIANT)
 export TMPDIR := /tmp
 
 .PHONY: all model program cases model-test bench mutants coverage bench-assert picture route-pictures place-report ci clean \
-  signoff handoff own-checks utilization clock-report power-sources
+  signoff signoff-revision handoff handoff-revision own-checks utilization clock-report power-sources \
+  revision stepping-b
 
 all: place
 
@@ -53,23 +54,48 @@ place-report:
 	  REPORT_FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/place_report.tcl
 
+# REVISIONS
+# The base is the flow's final database; stepping B is made from a copy of it by the timing ECO
+# rounds in eco/ (eco/stepping_b.sh). VARIANT selects the revision of the targets below.
+export LECCO_REVISION = $(VARIANT)
+REVISION_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/lecco_fdu/$(VARIANT)
+FINAL_ODB = $(REVISION_RESULTS)/6_final.odb
+B_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/lecco_fdu/b
+
+stepping-b: finish
+	$(MAKE) $(B_RESULTS)/6_final.gds
+
+$(B_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds eco/stepping_b.sh eco/rounds.tcl $(wildcard eco/round_*.tcl) flow/antennas.tcl
+	FLOW_WORK_HOME=$(FLOW_WORK_HOME) NUM_CORES=$(NUM_CORES) bash eco/stepping_b.sh
+
+ifeq ($(VARIANT),b)
+revision: stepping-b
+else
+revision: finish
+endif
+
 # SIGN-OFF
-# The whole sign-off of the final database, then the project's own checks. A failing sign-off
-# still runs the own checks, and the target fails at the end.
-SIGNOFF_OUT = build/signoff/full
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-OWN_OUT = build/own
-HANDOFF_OUT = build/handoff
+# Both revisions are built and signed off, each followed by the project's own checks. A failing
+# sign-off still runs the own checks and the other revision, and the target fails at the end.
+SIGNOFF_OUT = build/signoff/full-$(VARIANT)
+OWN_OUT = build/own/$(VARIANT)
+HANDOFF_OUT = build/handoff/$(VARIANT)
 OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no_splash -threads $(NUM_CORES)
 
-signoff: finish
-	$(SIGNOFF) --out $(SIGNOFF_OUT) --record; echo $$? > build/signoff/full.rc
-	$(MAKE) own-checks
-	exit $$(cat build/signoff/full.rc)
+signoff:
+	$(MAKE) signoff-revision VARIANT=base; echo $$? > build/signoff-base.rc
+	$(MAKE) signoff-revision VARIANT=b; echo $$? > build/signoff-b.rc
+	exit $$(( $$(cat build/signoff-base.rc) + $$(cat build/signoff-b.rc) ))
 
-own-checks: handoff
+signoff-revision: revision
+	mkdir -p build/signoff
+	$(SIGNOFF) --out $(SIGNOFF_OUT) --record; echo $$? > $(SIGNOFF_OUT).rc
+	$(MAKE) own-checks
+	exit $$(cat $(SIGNOFF_OUT).rc)
+
+own-checks: handoff-revision
 	bash scripts/bench_assert.sh
-	$(MAKE) scan-shift reset-sim netsim-bad-input NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) scan-shift reset-sim netsim-bad-input NETLIST=$(REVISION_RESULTS)/6_final.v
 	$(MAKE) utilization clock-report
 
 utilization:
@@ -89,11 +115,16 @@ power-sources:
 	openroad -python -exit -no_splash scripts/power_sources.py $(FINAL_ODB) signoff/power_sources.toml
 
 # HAND-OFF VIEWS
-# GDS, LEF, netlist, SPEF and Liberty of each corner, SDC of each mode, from the final database.
-handoff: finish
+# GDS, LEF, netlist, SPEF and Liberty of each corner, SDC of each mode, from the final database
+# of each revision, in build/handoff/base and build/handoff/b.
+handoff:
+	$(MAKE) handoff-revision VARIANT=base
+	$(MAKE) handoff-revision VARIANT=b
+
+handoff-revision: revision
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_OUT)/lecco_fdu.gds
+	cp $(REVISION_RESULTS)/6_final.gds $(HANDOFF_OUT)/lecco_fdu.gds
 	for corner in slow fast; do \
 	  HANDOFF_ODB=$(FINAL_ODB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_CORNER=$$corner \
 	    $(OPENROAD) -log $(HANDOFF_OUT)/$$corner.log scripts/handoff.tcl || exit 1; \
@@ -112,4 +143,4 @@ ci: model-test bench-assert
 	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(PLACED_ODB) bash tests/floorplan_bad_input.sh
 
 clean:
-	rm -rf build/lecco_fdu build/signoff build/bench_assert build/own build/handoff build/netsim
+	rm -rf build/lecco_fdu build/signoff build/signoff-*.rc build/bench_assert build/own build/handoff build/netsim

@@ -1,5 +1,10 @@
 # CLOCK
-create_clock -name core_clk -period 7.40 [get_ports clk]
+# Stepping B runs the core clock at 7.13 ns; nothing else differs between the revisions.
+set core_period 7.40
+if { [info exists ::env(LECCO_REVISION)] && $::env(LECCO_REVISION) eq "b" } {
+  set core_period 7.13
+}
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 

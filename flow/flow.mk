@@ -8,7 +8,7 @@ FLOW_REPORTS = $(FLOW_WORK_HOME)/reports/ihp-sg13g2/lecco_fdu/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK_HOME)/logs/ihp-sg13g2/lecco_fdu/$(FLOW_VARIANT)
 FLOW_OBJECTS = $(FLOW_WORK_HOME)/objects/ihp-sg13g2/lecco_fdu/$(FLOW_VARIANT)
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
-ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = env TMPDIR=/tmp LECCO_REVISION=base $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(LECCO_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   $(if $(DESIGN_JSON),DESIGN_JSON=$(DESIGN_JSON))

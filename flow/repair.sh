@@ -9,6 +9,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 : "${FLOW_HOME:?}" "${FLOW_WORK_HOME:?}" "${FLOW_VARIANT:?}" "${VARIANT:?}" "${NUM_CORES:?}"
+# The base revision is built here; stepping B is made from it by eco/stepping_b.sh
+export LECCO_REVISION=base
 results="$FLOW_WORK_HOME/results/ihp-sg13g2/lecco_fdu/$FLOW_VARIANT"
 reports="$FLOW_WORK_HOME/reports/ihp-sg13g2/lecco_fdu/$FLOW_VARIANT"
 logs="$FLOW_WORK_HOME/logs/ihp-sg13g2/lecco_fdu/$FLOW_VARIANT"

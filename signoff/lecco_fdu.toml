@@ -18,6 +18,7 @@ gds = "$results/$variant/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { LECCO_REVISION = "$variant" }
 
 [[mode]]
 name = "shift"

@@ -1,0 +1,131 @@
+# Steps that every stepping-B round shares. A round script sources this file, calls eco_open,
+# makes its edits and calls eco_close.
+
+proc need { name } {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    error "eco: $name is not set"
+  }
+  return $::env($name)
+}
+
+# Liberty of both corners, the previous round's database, the 7.13 ns constraints and sign-off's
+# extraction of that database. Nets that a round changes fall back to the placement estimate,
+# which is set first and which the SPEF then replaces on every routed net.
+proc eco_open { } {
+  source [file join [file dirname [file dirname [file normalize [info script]]]] scripts corner_libs.tcl]
+  read_both_corners
+  read_db [need ECO_ODB]
+  set ::clock_tree_built 1
+  read_sdc [need ECO_SDC]
+  set_propagated_clock [all_clocks]
+  set_dont_use [need DONT_USE_CELLS]
+
+  set ::eco_report [open [need ECO_REPORT] w]
+  set block [ord::get_db_block]
+  remove_fillers
+  set ::eco_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::eco_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  source [need FASTROUTE_TCL]
+  global_route -start_incremental
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  read_spef -corner slow [need ECO_SPEF_SLOW]
+  read_spef -corner fast [need ECO_SPEF_FAST]
+  eco_figures before
+}
+
+proc eco_figures { label } {
+  set line [format "%-7s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns, slew violations %d, capacitance violations %d, fanout violations %d" \
+    $label [expr { [sta::worst_slack_cmd max] * 1e9 }] [expr { [sta::total_negative_slack_cmd max] * 1e9 }] \
+    [expr { [sta::worst_slack_cmd min] * 1e9 }] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  puts $::eco_report $line
+  flush $::eco_report
+  utl::info FLW 700 $line
+}
+
+# Setup endpoints that fail, worst first, as "slack endpoint" lines in the round's report
+proc eco_failing_endpoints { limit } {
+  set lines {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0] {
+    lappend lines [format "%.3f %s" [expr { [get_property $path slack] * 1e9 }] [get_full_name [get_property $path endpoint]]]
+  }
+  return $lines
+}
+
+# Changed cells are legalized with every other cell locked; nets whose pins changed or moved lose
+# their wires and are routed again incrementally.
+proc eco_close { } {
+  set block [ord::get_db_block]
+  eco_figures edited
+
+  set changed {}
+  set resized 0
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::eco_before $name] } {
+      lappend changed $inst
+      incr added
+    } elseif { [lindex [dict get $::eco_before $name] 0] ne [[$inst getMaster] getName] } {
+      lappend changed $inst
+      incr resized
+    }
+  }
+  set removed 0
+  dict for {name state} $::eco_before {
+    if { [$block findInst $name] eq "NULL" } {
+      incr removed
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set moved 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if { [dict exists $::eco_before $name] && [dict get $::eco_before $name] eq $state } {
+      continue
+    }
+    if { [dict exists $::eco_before $name] && [lrange [dict get $::eco_before $name] 1 2] ne [lrange $state 1 2] } {
+      incr moved
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  set line "cells added $added, removed $removed, resized $resized, moved $moved; [dict size $nets] nets to route, $destroyed wires removed"
+  puts $::eco_report $line
+  utl::info FLW 701 $line
+
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc [need ECO_DRC]
+  close $::eco_report
+  write_db [need ECO_OUT]
+}
