@@ -38,10 +38,10 @@ proc eco_open { } {
 }
 
 proc eco_figures { label } {
-  set line [format "%-7s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns, slew violations %d, capacitance violations %d, fanout violations %d" \
+  set line [format "%-7s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns, slew violations %d, capacitance violations %d" \
     $label [expr { [sta::worst_slack_cmd max] * 1e9 }] [expr { [sta::total_negative_slack_cmd max] * 1e9 }] \
     [expr { [sta::worst_slack_cmd min] * 1e9 }] [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    [sta::max_capacitance_violation_count]]
   puts $::eco_report $line
   flush $::eco_report
   utl::info FLW 700 $line

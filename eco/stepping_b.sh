@@ -30,13 +30,14 @@ cp "$base/6_final.odb" "$b/round_0.odb"
 
 # ROUND SIGN-OFF
 # Timing in both modes at both corners, electrical rules, equivalence and the frozen items
+# (round 0 is the base itself, so it has no frozen items to compare)
 round_signoff() {
   signoff run signoff/lecco_fdu.toml -D variant=b -D final="$1" \
-    --only parasitics,slack,electrical,equiv,frozen --out "build/signoff/b-$1" > "$reports/$1_signoff.txt" 2>&1 || true
+    --only "$2" --out "build/signoff/b-$1" > "$reports/$1_signoff.txt" 2>&1 || true
   grep -E "^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF" "$reports/$1_signoff.txt"
 }
 
-round_signoff round_0
+round_signoff round_0 parasitics,slack,electrical,equiv
 previous=round_0
 for script in $(ls eco/round_[0-9]*.tcl 2>/dev/null | sort -V); do
   round=$(basename "$script" .tcl)
@@ -67,7 +68,7 @@ for script in $(ls eco/round_[0-9]*.tcl 2>/dev/null | sort -V); do
     openroad -exit -no_splash -threads "$NUM_CORES" -log "$logs/${round}_antennas.log" flow/antennas.tcl
   [ -s "$b/$round.odb" ] || { echo "stepping_b: $round has no filled database" >&2; exit 1; }
   cat "$reports/$round.txt"
-  round_signoff "$round"
+  round_signoff "$round" parasitics,slack,electrical,equiv,frozen
   previous=$round
 done
 

@@ -110,10 +110,10 @@ repair_timing -hold -hold_margin [need HOLD_MARGIN] -verbose
 # 11 loads against the kit's 8. A second pass of repair_design takes them.
 repair_design -slew_margin [need SLEW_MARGIN] -cap_margin [need CAP_MARGIN] -verbose
 buffer_capacitance_violators second
-set fanout [sta::max_fanout_violation_count]
-if { $fanout > 0 } {
-  report_check_types -max_fanout -violators
-  utl::warn FLW 604 "$fanout fanout violations left after repair_design"
+with_output_to_variable fanout_violators { report_check_types -max_fanout -violators }
+if { [string first VIOLATED $fanout_violators] >= 0 } {
+  puts $fanout_violators
+  utl::warn FLW 604 "fanout violations left after repair_design"
 }
 figures repaired
 
