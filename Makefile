@@ -93,9 +93,14 @@ signoff-revision: revision
 	$(MAKE) own-checks
 	exit $$(cat $(SIGNOFF_OUT).rc)
 
+# The bench with assertions and the bad-input tests of the gate-level checks judge the RTL and
+# the checks themselves, so they run with the base only.
 own-checks: handoff-revision
+ifeq ($(VARIANT),base)
 	bash scripts/bench_assert.sh
-	$(MAKE) scan-shift reset-sim netsim-bad-input NETLIST=$(REVISION_RESULTS)/6_final.v
+	$(MAKE) netsim-bad-input NETLIST=$(REVISION_RESULTS)/6_final.v
+endif
+	$(MAKE) scan-shift reset-sim NETLIST=$(REVISION_RESULTS)/6_final.v
 	$(MAKE) utilization clock-report
 
 utilization:
