@@ -625,7 +625,7 @@ Liberty limits, because routed wires come out longer than the global-route estim
 The routed database then gets one repair round against sign-off's own extraction, as the last
 stage of the flow (``flow/repair.sh``, which replaces the flow's finish stage). With both corners
 loaded and each corner's SPEF read, slew and capacitance are repaired with 15% margin, setup with
-0.05 ns and hold with 0.02 ns. A second pass of the design-rule repair follows the timing repair,
+the flow's 0.2 ns margin, which is kept for stepping B, and hold with 0.02 ns. A second pass of the design-rule repair follows the timing repair,
 because hold cells and unbuffering leave new slew and fanout misses. New and resized cells are
 legalized with every other cell locked, only the nets whose pins changed lose their wires, and
 global and detailed routing run incrementally, with antenna repair and fill after. The flow's

@@ -39,7 +39,7 @@ REPAIR_REPORT="$reports/repair.txt" \
 REPAIR_DRC="$reports/repair_drc.rpt" \
 FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
-SETUP_MARGIN=0.05 HOLD_MARGIN=0.02 SLEW_MARGIN=15 CAP_MARGIN=15 \
+SETUP_MARGIN=0.2 HOLD_MARGIN=0.02 SLEW_MARGIN=15 CAP_MARGIN=15 \
   openroad -exit -no_splash -threads "$NUM_CORES" -log "$logs/7_repair.log" flow/post_route.tcl
 [ -s "$results/7_repair.odb" ] || { echo "repair: no repaired database" >&2; exit 1; }
 
