@@ -26,6 +26,7 @@ cp "$base/1_2_yosys.v" "$b/"
 # The flow's final report of the last round reads this copy of the base's constraints at 7.13 ns
 sed 's/^create_clock -name core_clk -period 7.4000 /create_clock -name core_clk -period 7.1300 /' "$base/6_final.sdc" > "$b/6_1_fill.sdc"
 grep -q "^create_clock -name core_clk -period 7.1300 " "$b/6_1_fill.sdc" || { echo "stepping_b: no 7.13 ns clock in $b/6_1_fill.sdc" >&2; exit 1; }
+cp "$b/6_1_fill.sdc" "$b/5_route.sdc"
 cp "$base/6_final.odb" "$b/round_0.odb"
 
 # ROUND SIGN-OFF

@@ -101,6 +101,113 @@ proc buffer_capacitance_violators { round } {
 }
 buffer_capacitance_violators first
 
+# MACRO OUTPUTS NEAR THEIR LIMIT
+# repair_design does not buffer nets driven by a macro, and the SPEF of the routed database runs
+# a few percent below what sign-off extracts after the incremental route: in run route-4 two read
+# data nets at 60 to 62 fF ended at 66 and 71 fF against the macros' 64 fF. Every macro output
+# net above the repair's capacitance margin therefore gets a buffer at the pin.
+set macro_output_limit 0.064
+proc buffer_macro_outputs_near_limit { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bound [expr { $::macro_output_limit * (1.0 - [need CAP_MARGIN] / 100.0) }]
+  set count 0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set net_name [[$iterm getNet] getName]
+      if { [string first "\\\[" $net_name] < 0 } {
+        set net_name [string map {[ \\[ ] \\]} $net_name]
+      }
+      sta::redirect_string_begin
+      report_net -digits 5 $net_name
+      set text [sta::redirect_string_end]
+      if { ![regexp {Total capacitance:\s+([0-9.]+)(-([0-9.]+))?} $text -> capacitance range upper] } {
+        error "post_route: no capacitance of net $net_name"
+      }
+      if { $upper ne "" } {
+        set capacitance $upper
+      }
+      if { $capacitance <= $bound } {
+        continue
+      }
+      set xy [$iterm getAvgXY]
+      set location [list [expr { [lindex $xy 1] / double($dbu) }] [expr { [lindex $xy 2] / double($dbu) }]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -location $location \
+        -buffer_name repair_macro_buffer_$count -net_name repair_macro_net_$count
+      incr count
+    }
+  }
+  set line "macro outputs: $count nets above [format %.1f [expr { $bound * 1000 }]] fF buffered at the pin"
+  puts $::report $line
+  utl::info FLW 605 $line
+}
+buffer_macro_outputs_near_limit
+
+# FANOUT LEFT OVER
+# repair_design left a wire buffer driving 11 mask pins of one macro (run route-4b), against the
+# kit's fanout limit of 8. Such a driver keeps its nearest loads and hands the rest, by position,
+# to new buffers of at most 8 loads each.
+proc split_fanout_violators { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  with_output_to_variable violators { report_check_types -max_fanout -violators }
+  set count 0
+  foreach line [split $violators "\n"] {
+    if { ![regexp {^(\S+)\s+([0-9]+)\s+([0-9]+)\s+-?[0-9]*\s*\(VIOLATED\)} $line -> pin_name limit fanout] } {
+      continue
+    }
+    set split [string last "/" $pin_name]
+    set inst_name [string range $pin_name 0 [expr { $split - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    set driver [$inst findITerm [string range $pin_name [expr { $split + 1 }] end]]
+    set driver_xy [$driver getAvgXY]
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        set xy [$iterm getAvgXY]
+        set distance [expr { abs([lindex $xy 1] - [lindex $driver_xy 1]) + abs([lindex $xy 2] - [lindex $driver_xy 2]) }]
+        lappend loads [list $distance $iterm]
+      }
+    }
+    set loads [lmap entry [lsort -integer -index 0 $loads] { lindex $entry 1 }]
+    set buffers [expr { int(ceil(([llength $loads] - $limit) / double($limit - 1))) }]
+    set keep [expr { $limit - $buffers }]
+    set moved [lrange $loads $keep end]
+    for { set first 0 } { $first < [llength $moved] } { incr first $limit } {
+      set group [lrange $moved $first [expr { $first + $limit - 1 }]]
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        set load_inst [[$iterm getInst] getName]
+        if { [string first "\\\[" $load_inst] < 0 } {
+          set load_inst [string map {[ \\[ ] \\]} $load_inst]
+        }
+        lappend pins [get_pins "$load_inst/[[$iterm getMTerm] getName]"]
+        set xy [$iterm getAvgXY]
+        set sum_x [expr { $sum_x + [lindex $xy 1] }]
+        set sum_y [expr { $sum_y + [lindex $xy 2] }]
+      }
+      set location [list [expr { $sum_x / [llength $group] / double($dbu) }] [expr { $sum_y / [llength $group] / double($dbu) }]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+        -buffer_name repair_fanout_buffer_$count -net_name repair_fanout_net_$count
+      incr count
+    }
+  }
+  set line "fanout: $count buffers added"
+  puts $::report $line
+  utl::info FLW 606 $line
+}
+
 repair_timing -setup -setup_margin [need SETUP_MARGIN] -verbose
 repair_timing -hold -hold_margin [need HOLD_MARGIN] -verbose
 
@@ -110,6 +217,7 @@ repair_timing -hold -hold_margin [need HOLD_MARGIN] -verbose
 # 11 loads against the kit's 8. A second pass of repair_design takes them.
 repair_design -slew_margin [need SLEW_MARGIN] -cap_margin [need CAP_MARGIN] -verbose
 buffer_capacitance_violators second
+split_fanout_violators
 with_output_to_variable fanout_violators { report_check_types -max_fanout -violators }
 if { [string first VIOLATED $fanout_violators] >= 0 } {
   puts $fanout_violators
