@@ -1,17 +1,48 @@
-# ROUND 1: SIZING AND PIN SWAPS
-# At 7.13 ns the failing paths of round 0 run through weak drivers (buf_1 and buf_2 fanout
-# buffers of the reset tree's register copies, one-drive gates in the lanes' partial-product
-# adders), so this round only resizes cells and swaps like pins on them. No cell is added.
+# ROUND 1: SLEW ON LONG NETS
+# Round 0 (the base at 7.13 ns) meets setup and hold at both corners and fails only the slew
+# limit, on one net of run route-6: _098970_ (sg13g2_a21oi_2) drives u_bank_v1.wdata_q[37] about
+# 970 um away, 2.67 ns against 2.51 ns. Every driver of a net over its slew limit gets a buffer
+# next to its pin that takes over the net. Setup is then sized back where the buffer cost it, and
+# hold is checked at both corners.
 source [file join [file dirname [info script]] rounds.tcl]
 eco_open
 
-foreach line [eco_failing_endpoints 100] {
-  puts $::eco_report "failing $line"
+with_output_to_variable violators { report_check_types -max_slew -violators }
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set drivers [dict create]
+foreach line [split $violators "\n"] {
+  if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+    continue
+  }
+  set split [string last "/" $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr { $split - 1 }]]]]
+  }
+  set net [[$inst findITerm [string range $pin_name [expr { $split + 1 }] end]] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      dict set drivers [$net getName] $iterm
+    }
+  }
 }
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -verbose
 
-# Larger drivers can break hold on short paths; hold cells mend what sizing broke
+set count 0
+dict for {net_name driver} $drivers {
+  if { [string first "\\\[" $net_name] < 0 } {
+    set net_name [string map {[ \\[ ] \\]} $net_name]
+  }
+  set xy [$driver getAvgXY]
+  set location [list [expr { [lindex $xy 1] / double($dbu) }] [expr { [lindex $xy 2] / double($dbu) }]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -location $location \
+    -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count
+  puts $::eco_report "slew: buffer at the driver of $net_name"
+  incr count
+}
+
+repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
 
 eco_close

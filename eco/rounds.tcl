@@ -47,15 +47,6 @@ proc eco_figures { label } {
   utl::info FLW 700 $line
 }
 
-# Setup endpoints that fail, worst first, as "slack endpoint" lines in the round's report
-proc eco_failing_endpoints { limit } {
-  set lines {}
-  foreach path [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0] {
-    lappend lines [format "%.3f %s" [expr { [get_property $path slack] * 1e9 }] [get_full_name [get_property $path endpoint]]]
-  }
-  return $lines
-}
-
 # Changed cells are legalized with every other cell locked; nets whose pins changed or moved lose
 # their wires and are routed again incrementally.
 proc eco_close { } {
