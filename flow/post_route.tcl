@@ -149,6 +149,48 @@ proc buffer_macro_outputs_near_limit { } {
 }
 buffer_macro_outputs_near_limit
 
+# SLEW LEFT OVER
+# repair_design left a weak gate driving a write-data register about 970 um away at 2.67 ns
+# against 2.51 ns (run route-6). The driver of each net still over its slew limit gets a buffer
+# next to its pin that takes over the net.
+proc buffer_slew_violators { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  with_output_to_variable violators { report_check_types -max_slew -violators }
+  set drivers [dict create]
+  foreach line [split $violators "\n"] {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set split [string last "/" $pin_name]
+    set inst_name [string range $pin_name 0 [expr { $split - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    set net [[$inst findITerm [string range $pin_name [expr { $split + 1 }] end]] getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        dict set drivers [$net getName] $iterm
+      }
+    }
+  }
+  set count 0
+  dict for {net_name driver} $drivers {
+    if { [string first "\\\[" $net_name] < 0 } {
+      set net_name [string map {[ \\[ ] \\]} $net_name]
+    }
+    set xy [$driver getAvgXY]
+    set location [list [expr { [lindex $xy 1] / double($dbu) }] [expr { [lindex $xy 2] / double($dbu) }]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -location $location \
+      -buffer_name repair_slew_buffer_$count -net_name repair_slew_net_$count
+    incr count
+  }
+  set line "slew: $count drivers over the limit after repair_design, buffered at the pin"
+  puts $::report $line
+  utl::info FLW 607 $line
+}
+
 # FANOUT LEFT OVER
 # repair_design left a wire buffer driving 11 mask pins of one macro (run route-4b), against the
 # kit's fanout limit of 8. Such a driver keeps its nearest loads and hands the rest, by position,
@@ -217,6 +259,7 @@ repair_timing -hold -hold_margin [need HOLD_MARGIN] -verbose
 # 11 loads against the kit's 8. A second pass of repair_design takes them.
 repair_design -slew_margin [need SLEW_MARGIN] -cap_margin [need CAP_MARGIN] -verbose
 buffer_capacitance_violators second
+buffer_slew_violators
 split_fanout_violators
 with_output_to_variable fanout_violators { report_check_types -max_fanout -violators }
 if { [string first VIOLATED $fanout_violators] >= 0 } {
