@@ -3,7 +3,8 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from fixed import to_fixed, to_unsigned
-from program import LANES
+from layout import default_layout, model_inertia_location, model_tree_location
+from program import BANK_NUMBER, UPPER6
 from reference import RealModel, inverse_dynamics, skew
 
 GRAVITY = 9.81
@@ -12,9 +13,7 @@ GRAVITY = 9.81
 ROTOR_INERTIA = 0.1
 
 SPACE_REGISTER = 0
-SPACE_LA = 1
-SPACE_LX = 2
-SPACE_V = 3
+SPACE_BANK = 1
 
 REGISTER_JOINTS = 0
 REGISTER_KNOTS = 1
@@ -151,39 +150,38 @@ def stationary_states(arm, knots, angle=0.5):
 
 # CONFIGURATION IMAGE
 
-def config_data(space, address, value, lane=0):
-    return (space << 92) | (lane << 88) | (address << 72) | to_unsigned(value)
+def config_data(space, address, value, bank=0):
+    return (space << 92) | (bank << 88) | (address << 72) | to_unsigned(value)
 
 
 def register_write(register, value):
     return config_data(SPACE_REGISTER, register, value)
 
 
-def lane_row_writes(space, base, matrix, lanes=LANES):
-    data = []
-    for row, values in enumerate(matrix):
-        for column, value in enumerate(values):
-            address = ((row // lanes) << 8) | (base + column)
-            data.append(config_data(space, address, value, row % lanes))
-    return data
+def bank_write(bank, word, half, value):
+    return config_data(SPACE_BANK, (half << 8) | word, value, BANK_NUMBER[bank])
 
 
-def config_image(arm, knots, lanes=LANES):
+def config_image(arm, knots):
     """Data words of the configuration writes that load the arm and the horizon size."""
+    layout = default_layout()
     data = [register_write(REGISTER_JOINTS, arm.joints - 1), register_write(REGISTER_KNOTS, knots - 1)]
     for joint in range(arm.joints):
-        data += lane_row_writes(SPACE_LX, 0xC0 + 8 * joint, arm.inertia_fixed(joint), lanes)
-        rotation = arm.tree_rotation_fixed(joint)
-        translation = arm.tree_translation_fixed(joint)
-        for index in range(9):
-            data.append(config_data(SPACE_V, 0x300 + 32 * joint + index, rotation[index // 3][index % 3]))
-            data.append(config_data(SPACE_V, 0x300 + 32 * joint + 16 + index,
-                                    translation[index // 3][index % 3]))
-    for slot in range(2):
-        for element in range(6):
-            data.append(config_data(SPACE_V, 0x180 * slot + element, 0))
-        for element, value in enumerate(arm.base_acceleration_fixed()):
-            data.append(config_data(SPACE_V, 0x180 * slot + 0x48 + element, value))
+        inertia = arm.inertia_fixed(joint)
+        for index, (row, column) in enumerate(UPPER6):
+            word, half = model_inertia_location(joint, index)
+            data.append(bank_write("M", word, half, inertia[row][column]))
+        tree = [value for row in arm.tree_rotation_fixed(joint) for value in row]
+        tree += [value for row in arm.tree_translation_fixed(joint) for value in row]
+        for index, value in enumerate(tree):
+            word, half = model_tree_location(joint, index)
+            data.append(bank_write("M", word, half, value))
+    base = [("v", element, 0) for element in range(6)]
+    base += [("a", element, value) for element, value in enumerate(arm.base_acceleration_fixed())]
+    for name, element, value in base:
+        bank, word = layout.location(name, element, 0, 0)
+        for half in range(2):
+            data.append(bank_write(bank, word, half, value))
     return data
 
 

@@ -1,22 +1,21 @@
+from collections import defaultdict
 from dataclasses import dataclass, field
 
 from arms import (
-    REGISTER_INFO, REGISTER_JOINTS, REGISTER_KNOTS, REGISTER_RESERVED, REGISTER_STATUS, SPACE_LA,
-    SPACE_LX, SPACE_REGISTER, SPACE_V, TYPE_CONFIG_READ, TYPE_CONFIG_WRITE, TYPE_STATE,
+    REGISTER_INFO, REGISTER_JOINTS, REGISTER_KNOTS, REGISTER_RESERVED, REGISTER_STATUS, SPACE_BANK,
+    SPACE_REGISTER, TYPE_CONFIG_READ, TYPE_CONFIG_WRITE, TYPE_STATE,
 )
-from fixed import (
-    MARKER, ONE, accumulate, build_transform, reciprocal, term, to_signed, to_unsigned,
-    writeback,
-)
-from gen_program import build_program
-from program import CROSS_TABLES, PASS_ORDER, Term, expand, joint_order
+from fixed import MARKER, ONE as fixed_one, accumulate, build_rotation, reciprocal, term, to_signed, to_unsigned, writeback
+from gen_program import build_program, dot_cycles, role_pair, walk
+from layout import model_inertia_location, model_tree_location
+from program import BANK_WORDS, LANES, ONE, RECIP, SINGLE_PORT_BANKS, STORAGE
 
 STATUS_SAT = 1
 STATUS_PIVOT = 2
 STATUS_LENGTH_ERR = 4
 STATUS_KNOT_ERR = 8
 RESERVED_MAX = 0xFFFF
-MAX_KNOTS = {3: 6, 4: 8}
+MAX_KNOTS = 8
 
 
 class UnknownValue(Exception):
@@ -26,17 +25,15 @@ class UnknownValue(Exception):
 # SWEEP MACHINE
 
 class Sweep:
-    """Banks, lane state and the term-level execution of the sweep program."""
+    """Banks, lane and reciprocal registers, and the term-level execution of the sweep program."""
 
-    def __init__(self, lanes, program=None):
-        self.lanes = lanes
-        self.program = program or build_program(lanes)
-        self.entries, self.starts = self.program.rom()
-        self.la = [[[None, None] for _ in range(256)] for _ in range(lanes)]
-        self.lx = [[[None, None] for _ in range(256)] for _ in range(lanes)]
-        self.v = [None] * 1024
+    def __init__(self, program=None, layout=None):
+        if program is None:
+            program, layout = build_program()
+        self.program = program
+        self.layout = layout
+        self.banks = {name: [[None, None] for _ in range(BANK_WORDS)] for name in SINGLE_PORT_BANKS}
         self.results = [None] * 128
-        self.local = [[None] * 6 for _ in range(2)]
         self.recip = [None, None]
         self.sat = False
         self.pivot = False
@@ -44,75 +41,99 @@ class Sweep:
 
     # operands
 
-    def read_a(self, source, address, slot, joint, term_info, lane, o, knot):
-        if source == "ONE":
-            return ONE
-        if source == "UNIT":
-            return ONE if o == address.row else 0
-        if source == "LOCAL":
-            return self.local_operand(address.row, o, term_info.k, knot)
-        return self.read_shared(source, address, slot, joint, term_info, lane, o, knot)
-
-    def read_b(self, source, address, slot, joint, term_info, lane, o, knot):
-        if source == "ONE":
-            return ONE
-        if source == "RECIP":
+    def operand(self, operand, knot):
+        if operand == ONE:
+            return fixed_one
+        if operand == RECIP:
             return self.recip[knot]
-        return self.read_shared(source, address, slot, joint, term_info, lane, o, knot)
+        _, bank, word = operand
+        return self.banks[bank][word][knot]
 
-    def read_shared(self, source, address, slot, joint, term_info, lane, o, knot):
-        lanes = self.lanes
-        if source == "LROW_LA":
-            return self.la[lane][address.resolve("LA", slot, joint, term_info.k, term_info.column)][o // lanes]
-        if source == "LROW_LX":
-            return self.lx[lane][address.resolve("LX", slot, joint, term_info.k, term_info.column)][o // lanes]
-        if source == "VEC":
-            return self.v[address.resolve("V", slot, joint, term_info.k, term_info.column)]
-        if source in ("MEL_LA", "MEL_LX"):
-            bank_family = self.la if source == "MEL_LA" else self.lx
-            row = address.row + term_info.k
-            word = address.resolve(source[-2:], slot, joint, 0, term_info.column)
-            return bank_family[row % lanes][word][row // lanes]
-        raise ValueError(source)
+    # transform builder
 
-    def local_operand(self, table, o, k, knot):
-        if o >= 6:
-            return 0, False
-        entry = CROSS_TABLES[table][o][k]
-        if entry is None:
-            return 0, False
-        element, sign = entry
-        return self.local[knot][element], sign < 0
+    def build_values(self, states, joints, knots, pair, joint):
+        """Words that the builder writes for one joint of a knot pair: {(bank, word): [A, B]}."""
+        slot = pair % 2
+        model = self.banks["M"]
+        words = defaultdict(lambda: [None, None])
+        for knot in (0, 1):
+            knot_index = 2 * pair + knot
+            if knot_index >= knots:
+                continue
+            tree = [model[word][half] for word, half in (model_tree_location(joint, index) for index in range(18))]
+            inertia = [model[word][half] for word, half in (model_inertia_location(joint, index) for index in range(21))]
+            if any(value is None for value in tree + inertia):
+                raise UnknownValue(f"arm model of joint {joint} is not configured")
+            rotation = [tree[3 * row:3 * row + 3] for row in range(3)]
+            translation = [tree[9 + 3 * row:9 + 3 * row + 3] for row in range(3)]
+            cos_q, sin_q, rate, torque = states[knot_index][joint]
+            rows_e, saturated_e = build_rotation(cos_q, sin_q, rotation)
+            rows_b, saturated_b = build_rotation(cos_q, sin_q, translation)
+            self.sat |= saturated_e or saturated_b
+            for kind, rows in (("E", rows_e), ("B", rows_b)):
+                for row in range(3):
+                    for column in range(3):
+                        location = self.layout.location("X", (kind, row, column), joint, slot)
+                        words[location][knot] = rows[row][column]
+            for index, element in enumerate(STORAGE["IA"].elements):
+                words[self.layout.location("IA", element, joint, slot)][knot] = inertia[index]
+            for element, value in (("qd", rate), ("tau", torque)):
+                words[self.layout.location("scalars", element, joint, slot)][knot] = value
+        return words
 
-    # program
+    def write_word(self, location, halves):
+        bank, word = location
+        for knot in (0, 1):
+            if halves[knot] is not None:
+                self.banks[bank][word][knot] = halves[knot]
 
-    def run_pair(self, joints, knots, enabled, region):
-        """Runs the three passes for one knot pair; knots are the horizon indices of A and B."""
-        for pass_name in PASS_ORDER:
-            order = joint_order(pass_name, joints)
-            for joint in order:
-                self.run_body(pass_name, joint, joint == order[-1], knots, enabled, region)
+    # terms
 
-    def run_body(self, pass_name, joint, last_joint, knots, enabled, region):
-        pc = self.starts[pass_name]
-        while self.entries[pc].op != "END":
-            instruction = self.entries[pc]
-            if instruction.op != "NOP" and not (instruction.skip_last and last_joint):
-                for slot in (0, 1):
-                    if instruction.op == "RECIP":
-                        self.run_recip(instruction, joint, slot, knots[slot], enabled[slot])
-                    else:
-                        self.run_dot(instruction, joint, slot, knots[slot], enabled[slot], region)
-            pc += 1
+    def term_cycle(self, ops, accumulators, clipped, knots_enabled):
+        """One issued cycle on all four lanes; returns the outputs that end: (lane, knot, value)."""
+        done = []
+        for position, op in enumerate(ops):
+            if op is None:
+                continue
+            for knot in (0, 1):
+                lane_index = 2 * knot + position
+                a_value = self.operand(op.a, knot)
+                b_value = self.operand(op.b, knot)
+                if a_value is None or b_value is None or (accumulators[lane_index] is None and not op.first):
+                    accumulators[lane_index] = None
+                else:
+                    accumulators[lane_index], saturated = accumulate(
+                        accumulators[lane_index], term(a_value, b_value, op.negate), op.first)
+                    clipped[lane_index] = saturated if op.first else clipped[lane_index] or saturated
+                if op.last and knots_enabled[knot]:
+                    if accumulators[lane_index] is None:
+                        raise UnknownValue(f"output {op.output} of knot {knot} depends on an unwritten value")
+                    value, saturated = writeback(accumulators[lane_index])
+                    self.sat |= saturated or clipped[lane_index]
+                    done.append((position, knot, op.output, value))
+        return done
 
-    def run_recip(self, instruction, joint, slot, knot_index, enabled):
-        value = self.pivot_read(instruction, joint, slot, knot_index, enabled)
-        self.recip[slot] = value
+    def output_writes(self, done, pair, knots, region):
+        """(kind, location, knot, value) for finished outputs."""
+        writes = []
+        for position, knot, output, value in done:
+            if output[0] == "result":
+                writes.append(("result", 64 * region + 8 * (2 * pair + knot) + output[1], knot, value))
+            else:
+                writes.append(("bank", (output[1], output[2]), knot, value))
+        return writes
 
-    def pivot_read(self, instruction, joint, slot, knot_index, enabled):
-        """Reads the pivot and returns the reciprocal that the knot's register will hold."""
-        term_info = Term(0, 0, False, 0, True, True)
-        pivot = self.read_shared(instruction.a, instruction.a_addr, slot, joint, term_info, 0, 0, slot)
+    def apply(self, write):
+        kind, location, knot, value = write
+        if kind == "result":
+            self.results[location] = value
+        else:
+            bank, word = location
+            self.banks[bank][word][knot] = value
+
+    def pivot_value(self, location, knot, knot_index, joint, enabled):
+        bank, word = location
+        pivot = self.banks[bank][word][knot]
         if pivot is None:
             if enabled:
                 raise UnknownValue(f"pivot of joint {joint} knot {knot_index} is unknown")
@@ -123,108 +144,38 @@ class Sweep:
             self.recip_loads.append((knot_index, joint, pivot, value))
         return value
 
-    def run_dot(self, instruction, joint, slot, knot_index, enabled, region):
-        accumulators = [0] * self.lanes
-        clipped = [False] * self.lanes
-        for term_info in expand(instruction, self.lanes):
-            captured = self.step_term(instruction, joint, slot, term_info, accumulators, clipped)
-            if captured is not None and enabled:
-                self.local[slot][term_info.k] = captured
-            if term_info.last:
-                for values, index, value in self.round_writes(
-                        instruction, joint, slot, knot_index, enabled, region, term_info, accumulators, clipped):
-                    values[index] = value
+    # program
 
-    def step_term(self, instruction, joint, slot, term_info, accumulators, clipped):
-        """One term on every lane; returns operand B when the term captures it."""
-        lanes = self.lanes
-        if term_info.pre:
-            sources = (instruction.pre_a, instruction.pre_a_addr, instruction.pre_b, instruction.pre_b_addr)
-        else:
-            sources = (instruction.a, instruction.a_addr, instruction.b, instruction.b_addr)
-        b_value = None
-        for lane in range(lanes):
-            o = term_info.round * lanes + lane
-            a_value = self.read_a(sources[0], sources[1], slot, joint, term_info, lane, o, slot)
-            negate = bool(instruction.neg) and not term_info.pre
-            if isinstance(a_value, tuple):
-                a_value, table_negate = a_value
-                negate ^= table_negate
-            b_value = self.read_b(sources[2], sources[3], slot, joint, term_info, lane, o, slot)
-            if a_value is None or b_value is None or (accumulators[lane] is None and not term_info.first):
-                accumulators[lane] = None
+    def run_horizon(self, states, joints, knots, region):
+        """Accelerations qdd[knot][joint] of one horizon, instruction by instruction."""
+        pairs = (knots + 1) // 2
+        built = set()
+        for pass_, joint, pc, instruction in walk(self.program, joints, knots):
+            if pass_.body == "forward" and pass_.index < pairs and pass_.index not in built:
+                built.add(pass_.index)
+                for build_joint in range(joints):
+                    for location, halves in self.build_values(states, joints, knots, pass_.index, build_joint).items():
+                        self.write_word(location, halves)
+            pair = role_pair(instruction.role, pass_)
+            enabled = tuple(2 * pair + knot < knots for knot in (0, 1))
+            slot = pair % 2
+            if instruction.op == "PIVOT":
+                location = self.layout.ref_location(instruction.pivot, joint, slot)
+                knot = instruction.knot
+                self.recip[knot] = self.pivot_value(location, knot, 2 * pair + knot, joint, enabled[knot])
                 continue
-            accumulators[lane], saturated = accumulate(
-                accumulators[lane], term(a_value, b_value, negate), term_info.first)
-            if term_info.first:
-                clipped[lane] = saturated
-            else:
-                clipped[lane] |= saturated
-        if instruction.capt and not term_info.pre:
-            return b_value
-        return None
-
-    def round_writes(self, instruction, joint, slot, knot_index, enabled, region, term_info, accumulators, clipped):
-        """Writes (array, index, value) of the outputs that end with this term."""
-        lanes = self.lanes
-        writes = []
-        if not enabled:
-            return writes
-        for lane in range(lanes):
-            o = term_info.round * lanes + lane
-            if o >= instruction.nout:
+            if instruction.op != "DOT":
                 continue
-            if accumulators[lane] is None:
-                raise UnknownValue(f"{instruction.name}: output {o} of joint {joint} knot {knot_index} "
-                                   "depends on an unwritten value")
-            value, saturated = writeback(accumulators[lane])
-            self.sat |= saturated or clipped[lane]
-            if instruction.wla:
-                word = instruction.la_addr.resolve("LA", slot, joint, 0, term_info.column)
-                writes.append((self.la[lane][word], o // lanes, value))
-            if instruction.wv:
-                element = (instruction.v_addr.resolve("V", slot, joint, 0, term_info.column) + o) % 1024
-                writes.append((self.v, element, value))
-            if instruction.wres and o == 0:
-                writes.append((self.results, 64 * region + 8 * knot_index + joint, value))
-        return writes
-
-    # transform builder
-
-    def build_knot(self, states, joint_count, knot_index):
-        slot = knot_index % 2
-        lanes = self.lanes
-        for joint in range(joint_count):
-            cos_q, sin_q, rate, torque = states[knot_index][joint]
-            base = 0x300 + 32 * joint
-            rotation = [[self.v[base + 3 * row + column] for column in range(3)] for row in range(3)]
-            translation = [[self.v[base + 16 + 3 * row + column] for column in range(3)] for row in range(3)]
-            if any(value is None for row in rotation + translation for value in row):
-                raise UnknownValue(f"tree transform of joint {joint} is not configured")
-            transform, saturated = build_transform(cos_q, sin_q, rotation, translation)
-            self.sat |= saturated
-            word = 0x60 * slot + 12 * joint
-            for o in range(2 * lanes):
-                for k in range(6):
-                    row_value = transform[o][k] if o < 6 else 0
-                    column_value = transform[k][o] if o < 6 else 0
-                    self.lx[o % lanes][word + k][o // lanes] = row_value
-                    self.lx[o % lanes][word + 6 + k][o // lanes] = column_value
-            self.v[0x180 * slot + 0x110 + 8 * joint] = rate
-            self.v[0x180 * slot + 0x111 + 8 * joint] = torque
-
-    def run_horizon(self, states, joint_count, knot_count, region):
-        """Accelerations qdd[knot][joint] of one horizon, as written to the results region."""
-        for pair in range((knot_count + 1) // 2):
-            knot_a = 2 * pair
-            knot_b = knot_a + 1
-            has_b = knot_b < knot_count
-            self.build_knot(states, joint_count, knot_a)
-            if has_b:
-                self.build_knot(states, joint_count, knot_b)
-            self.run_pair(joint_count, (knot_a, knot_b), (True, has_b), region)
-        return [[self.results[64 * region + 8 * knot + joint] for joint in range(joint_count)]
-                for knot in range(knot_count)]
+            accumulators = [0] * LANES
+            clipped = [False] * LANES
+            writes = []
+            for ops in dot_cycles(self.layout, instruction, joint, slot):
+                done = self.term_cycle(ops, accumulators, clipped, enabled)
+                writes += self.output_writes(done, pair, knots, region)
+            for write in writes:
+                self.apply(write)
+        return [[self.results[64 * region + 8 * knot + joint] for joint in range(joints)]
+                for knot in range(knots)]
 
 
 # DEVICE
@@ -252,8 +203,7 @@ def split_packets(beats):
 class Device:
     """The block as seen at its ports: packets in, answer beats out."""
 
-    def __init__(self, lanes=4):
-        self.lanes = lanes
+    def __init__(self):
         self.reset()
 
     def reset(self):
@@ -262,12 +212,12 @@ class Device:
         self.status = 0
         self.reserved = 0
         self.region = 0
-        self.sweep = Sweep(self.lanes)
+        self.sweep = Sweep()
         self.horizons = []
 
     @property
     def info(self):
-        return self.lanes | (MAX_KNOTS[self.lanes] << 4)
+        return LANES | (MAX_KNOTS << 4)
 
     def run(self, beats):
         """Answer beats (last, data) for input beats (type, last, data) applied after a reset."""
@@ -292,7 +242,7 @@ class Device:
     def state_packet(self, data):
         joints = self.joints_register + 1
         knots = self.knots_register + 1
-        if knots > MAX_KNOTS[self.lanes]:
+        if knots > MAX_KNOTS:
             self.status |= STATUS_KNOT_ERR
             return answer_beats([[MARKER] * joints for _ in range(knots)])
         if len(data) != joints * knots:
@@ -310,7 +260,7 @@ class Device:
         return answer_beats([[to_unsigned(value) for value in knot] for knot in accelerations])
 
     def config_write(self, data):
-        space, lane, address, value = decode_config(data)
+        space, bank, address, value = decode_config(data)
         if space == SPACE_REGISTER:
             if address == REGISTER_JOINTS:
                 self.joints_register = value & 0x7
@@ -321,17 +271,11 @@ class Device:
             elif address == REGISTER_RESERVED:
                 self.reserved = 0
             return
-        signed = to_signed(value)
-        if space in (SPACE_LA, SPACE_LX):
-            if lane >= self.lanes:
-                return
-            banks = self.sweep.la if space == SPACE_LA else self.sweep.lx
-            banks[lane][address & 0xFF][(address >> 8) & 1] = signed
-        elif space == SPACE_V:
-            self.sweep.v[address] = signed
+        if space == SPACE_BANK and bank < len(SINGLE_PORT_BANKS):
+            self.sweep.banks[SINGLE_PORT_BANKS[bank]][address & 0xFF][(address >> 8) & 1] = to_signed(value)
 
     def config_read(self, data):
-        space, lane, address, value = decode_config(data)
+        space, _, address, _ = decode_config(data)
         result = 0
         if space == SPACE_REGISTER:
             result = {

@@ -5,11 +5,12 @@ import numpy as np
 
 from arms import (
     GRAVITY, REGISTER_INFO, REGISTER_JOINTS, REGISTER_KNOTS, REGISTER_RESERVED, REGISTER_STATUS,
-    SPACE_REGISTER, SPACE_V, TYPE_CONFIG_READ, TYPE_CONFIG_WRITE, TYPE_RESERVED, TYPE_STATE, config_data,
-    config_image, random_states, register_write, rot_y, serial_arm, state_data, stationary_states,
+    SPACE_REGISTER, TYPE_CONFIG_READ, TYPE_CONFIG_WRITE, TYPE_RESERVED, TYPE_STATE, config_data,
+    bank_write, config_image, random_states, register_write, rot_y, serial_arm, state_data, stationary_states,
 )
 from fdu_model import Device
 from fixed import ONE, to_fixed
+from layout import default_layout
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -87,9 +88,9 @@ def config():
     beats += read_register(REGISTER_KNOTS, extra_beats=1)
     tilted = [to_fixed(value) for value in (0.0, 0.0, 0.0, 1.2, -0.6, 9.7)]
     changes = [register_write(REGISTER_KNOTS, 1)]
-    for slot in range(2):
-        changes += [config_data(SPACE_V, 0x180 * slot + 0x48 + element, value)
-                    for element, value in enumerate(tilted)]
+    for element, value in enumerate(tilted):
+        bank, word = default_layout().location("a", element, 0, 0)
+        changes += [bank_write(bank, word, half, value) for half in range(2)]
     beats += packet(TYPE_CONFIG_WRITE, changes)
     beats += read_register(REGISTER_KNOTS)
     beats += state(random_states(arm, 2, seed=2001))

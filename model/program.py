@@ -1,249 +1,457 @@
 from dataclasses import dataclass, field
 
 LANES = 4
+KNOT_LANES = 2
+JOINTS_MAX = 8
 
-SLOT_OFFSET = {"LA": 0x80, "LX": 0x60, "V": 0x180}
-ADDRESS_SPAN = {"LA": 256, "LX": 256, "V": 1024}
+# BANKS
+# Every word of a per-knot bank holds one element for both knots of the pair: knot A in half 0,
+# knot B in half 1. The model store holds two elements of the arm model per word.
+SINGLE_PORT_BANKS = ("M", "T0", "T1", "N0", "N1", "N2", "V0", "V1", "V2", "V3")
+BANK_NUMBER = {name: number for number, name in enumerate(SINGLE_PORT_BANKS)}
+CLASS_BANKS = {"T": ("T0", "T1"), "N": ("N0", "N1", "N2"), "V": ("V0", "V1", "V2", "V3")}
+RESULTS_BANK = "R"
+BANK_WORDS = 256
 
-A_SOURCES = ["ONE", "UNIT", "LROW_LA", "LROW_LX", "VEC", "MEL_LA", "MEL_LX", "LOCAL"]
-B_SOURCES = ["ONE", "VEC", "MEL_LA", "MEL_LX", "RECIP"]
-OPS = ["NOP", "DOT", "RECIP", "END"]
 
-SOURCE_FAMILY = {
-    "LROW_LA": "LA",
-    "LROW_LX": "LX",
-    "MEL_LA": "LA",
-    "MEL_LX": "LX",
-    "VEC": "V",
+# STORED OBJECTS
+
+def symmetric(row, column):
+    return (row, column) if row <= column else (column, row)
+
+
+UPPER6 = tuple((row, column) for row in range(6) for column in range(row, 6))
+ACTIVE = (0, 1, 3, 4, 5)
+UPPER_ACTIVE = tuple((row, column) for row in ACTIVE for column in ACTIVE if row <= column)
+FULL3 = tuple((row, column) for row in range(3) for column in range(3))
+
+
+@dataclass(frozen=True)
+class Storage:
+    name: str
+    bank_class: str
+    elements: tuple
+    slotted: bool = False      # one copy per knot-pair parity
+    shift: int = 0             # joint j is stored at index j + shift (index 0 is a base vector)
+    text: str = ""
+
+
+STORAGE = {
+    storage.name: storage for storage in [
+        Storage("X", "T", tuple(("E", row, column) for row, column in FULL3)
+                + tuple(("B", row, column) for row, column in FULL3), slotted=True,
+                text="joint transform E and B"),
+        Storage("IA", "N", UPPER6, slotted=True, text="articulated inertia, set to I by the builder"),
+        Storage("scalars", "V", ("qd", "tau"), slotted=True, text="joint rate and torque"),
+        Storage("c", "V", (0, 1, 3, 4), slotted=True, text="velocity product c"),
+        Storage("pA", "V", tuple(range(6)), text="bias force p, then pA"),
+        Storage("W", "V", ACTIVE, text="projected column times R"),
+        Storage("Ru", "V", (0,), text="R u"),
+        Storage("v", "V", tuple(range(6)), shift=1, text="velocity; index 0 holds zeros"),
+        Storage("h", "V", tuple(range(6)), text="momentum I v"),
+        Storage("Ia", "V", UPPER_ACTIVE, text="reduced inertia"),
+        Storage("pa", "V", ACTIVE, text="reduced bias force"),
+        Storage("P", "V", FULL3, text="C E"),
+        Storage("G", "V", FULL3, text="E^T Bm + B^T C"),
+        Storage("H", "V", tuple((row, column) for row in range(3) for column in range(2)),
+                text="E^T A + B^T Bm^T"),
+        Storage("a", "V", tuple(range(6)), shift=1, text="acceleration; index 0 holds the base acceleration"),
+        Storage("ap2", "V", (0,), text="a'[2]"),
+    ]
 }
 
-# Cross-product tables: (element, sign) for output o and term k, None for a zero operand
-CROSS_TABLES = [
-    [
-        [(1, 1)],
-        [(0, -1)],
-        [None],
-        [(4, 1)],
-        [(3, -1)],
-        [None],
-    ],
-    [
-        [None, (2, -1), (1, 1), None, (5, -1), (4, 1)],
-        [(2, 1), None, (0, -1), (5, 1), None, (3, -1)],
-        [(1, -1), (0, 1), None, (4, -1), (3, 1), None],
-        [None, None, None, None, (2, -1), (1, 1)],
-        [None, None, None, (2, 1), None, (0, -1)],
-        [None, None, None, (1, -1), (0, 1), None],
-    ],
-]
-
 
 @dataclass(frozen=True)
-class Address:
-    base: int = 0
-    slot: int = 0
-    jstride: int = 0
-    kstep: int = 0
-    cstep: int = 0
-    row: int = 0
-
-    def resolve(self, family, slot, joint, k=0, column=0):
-        value = self.base + slot * self.slot * SLOT_OFFSET[family]
-        value += joint * self.jstride + k * self.kstep + column * self.cstep
-        return value % ADDRESS_SPAN[family]
+class Ref:
+    """Element of a stored object at joint j + joint (j is the body's joint)."""
+    storage: str
+    element: object
+    joint: int = 0
 
 
-NO_ADDRESS = Address()
-
-
-@dataclass(frozen=True)
-class Instruction:
-    op: str
-    name: str = ""
-    wait_cycles: int = 0
-    nout: int = 0
-    ncol: int = 0
-    nterm: int = 0
-    skip_last: int = 0
-    pre: int = 0
-    pre_a: str = "ONE"
-    pre_a_addr: Address = NO_ADDRESS
-    pre_b: str = "ONE"
-    pre_b_addr: Address = NO_ADDRESS
-    a: str = "ONE"
-    a_addr: Address = NO_ADDRESS
-    b: str = "ONE"
-    b_addr: Address = NO_ADDRESS
-    neg: int = 0
-    capt: int = 0
-    wla: int = 0
-    la_addr: Address = NO_ADDRESS
-    wv: int = 0
-    v_addr: Address = NO_ADDRESS
-    wres: int = 0
-
-
-def slotted(base, jstride=0, kstep=0, cstep=0, row=0):
-    return Address(base=base, slot=1, jstride=jstride, kstep=kstep, cstep=cstep, row=row)
-
-
-def shared(base, jstride=0, kstep=0, cstep=0, row=0):
-    return Address(base=base, slot=0, jstride=jstride, kstep=kstep, cstep=cstep, row=row)
-
-
-def nop(cycles):
-    return Instruction(op="NOP", name="wait", wait_cycles=cycles)
-
-
-END = Instruction(op="END", name="end of body")
-
-
-# PROGRAM TABLE
-
-OUTWARD = [
-    Instruction(
-        op="DOT", name="v_j = X_j v_(j-1) + e2 qd_j", nout=6, ncol=1, nterm=6,
-        pre=1, pre_a="UNIT", pre_a_addr=shared(0, row=2), pre_b="VEC", pre_b_addr=slotted(0x110, 8),
-        a="LROW_LX", a_addr=slotted(0x00, 12, kstep=1), b="VEC", b_addr=slotted(0x00, 8, kstep=1),
-        wv=1, v_addr=slotted(0x08, 8)),
-    Instruction(
-        op="DOT", name="h = I_j v_j, capture v_j", nout=6, ncol=1, nterm=6,
-        a="LROW_LX", a_addr=shared(0xC0, 8, kstep=1), b="VEC", b_addr=slotted(0x08, 8, kstep=1),
-        capt=1, wv=1, v_addr=slotted(0x150)),
-    Instruction(
-        op="DOT", name="c_j = crm(v_j) e2 qd_j", nout=6, ncol=1, nterm=1,
-        a="LOCAL", a_addr=shared(0, row=0), b="VEC", b_addr=slotted(0x110, 8),
-        wla=1, la_addr=slotted(0x40, 4), wv=1, v_addr=slotted(0x90, 8)),
-    Instruction(
-        op="DOT", name="pA_j = crf(v_j) h", nout=6, ncol=1, nterm=6,
-        a="LOCAL", a_addr=shared(0, row=1), b="VEC", b_addr=slotted(0x150, kstep=1),
-        wla=1, la_addr=slotted(0x41, 4)),
-    Instruction(
-        op="DOT", name="IA_j = I_j", nout=6, ncol=6, nterm=1,
-        a="LROW_LX", a_addr=shared(0xC0, 8, cstep=1), b="ONE",
-        wla=1, la_addr=slotted(0x00, 8, cstep=1)),
-]
-
-INWARD = [
-    Instruction(
-        op="RECIP", name="pivot read IA_j[2][2]",
-        a="MEL_LA", a_addr=slotted(0x02, 8, row=2)),
-    Instruction(
-        op="DOT", name="u_j = tau_j - pA_j[2]", nout=1, ncol=1, nterm=1,
-        pre=1, pre_a="ONE", pre_b="VEC", pre_b_addr=slotted(0x111, 8),
-        a="ONE", b="MEL_LA", b_addr=slotted(0x41, 4, row=2), neg=1,
-        wv=1, v_addr=slotted(0x96, 8)),
-    Instruction(
-        op="DOT", name="W_j = R U_j", nout=6, ncol=1, nterm=1,
-        a="LROW_LA", a_addr=slotted(0x02, 8), b="RECIP",
-        wla=1, la_addr=slotted(0x66), wv=1, v_addr=slotted(0xD0, 8)),
-    Instruction(
-        op="DOT", name="R u_j", nout=1, ncol=1, nterm=1,
-        a="VEC", a_addr=slotted(0x96, 8), b="RECIP",
-        wv=1, v_addr=slotted(0x113, 8)),
-    Instruction(
-        op="DOT", name="Ia = IA_j - U_j W_j^T", nout=6, ncol=6, nterm=1,
-        pre=1, pre_a="LROW_LA", pre_a_addr=slotted(0x00, 8, cstep=1), pre_b="ONE",
-        a="LROW_LA", a_addr=slotted(0x02, 8), b="VEC", b_addr=slotted(0xD0, 8, cstep=1), neg=1,
-        wla=1, la_addr=slotted(0x60, cstep=1)),
-    Instruction(
-        op="DOT", name="pa = pA_j + Ia c_j + W_j u_j", nout=6, ncol=1, nterm=7,
-        pre=1, pre_a="LROW_LA", pre_a_addr=slotted(0x41, 4), pre_b="ONE",
-        a="LROW_LA", a_addr=slotted(0x60, kstep=1), b="VEC", b_addr=slotted(0x90, 8, kstep=1),
-        wv=1, v_addr=slotted(0x158)),
-    Instruction(
-        op="DOT", name="T = X_j^T Ia", nout=6, ncol=6, nterm=6, skip_last=1,
-        a="LROW_LX", a_addr=slotted(0x06, 12, kstep=1), b="MEL_LA", b_addr=slotted(0x60, cstep=1),
-        wla=1, la_addr=slotted(0x68, cstep=1)),
-    Instruction(
-        op="DOT", name="IA_(j-1) += T X_j", nout=6, ncol=6, nterm=6, skip_last=1,
-        pre=1, pre_a="LROW_LA", pre_a_addr=slotted(0xF8, 8, cstep=1), pre_b="ONE",
-        a="LROW_LA", a_addr=slotted(0x68, kstep=1), b="MEL_LX", b_addr=slotted(0x00, 12, cstep=1),
-        wla=1, la_addr=slotted(0xF8, 8, cstep=1)),
-    Instruction(
-        op="DOT", name="pA_(j-1) += X_j^T pa", nout=6, ncol=1, nterm=6, skip_last=1,
-        pre=1, pre_a="LROW_LA", pre_a_addr=slotted(0x3D, 4), pre_b="ONE",
-        a="LROW_LX", a_addr=slotted(0x06, 12, kstep=1), b="VEC", b_addr=slotted(0x158, kstep=1),
-        wla=1, la_addr=slotted(0x3D, 4)),
-]
-
-ACCEL = [
-    Instruction(
-        op="DOT", name="a'_j = X_j a_(j-1) + c_j", nout=6, ncol=1, nterm=6,
-        pre=1, pre_a="LROW_LA", pre_a_addr=slotted(0x40, 4), pre_b="ONE",
-        a="LROW_LX", a_addr=slotted(0x00, 12, kstep=1), b="VEC", b_addr=slotted(0x48, 8, kstep=1),
-        wla=1, la_addr=slotted(0x70), wv=1, v_addr=slotted(0x162)),
-    Instruction(
-        op="DOT", name="qdd_j = R u_j - W_j^T a'_j", nout=1, ncol=1, nterm=6,
-        pre=1, pre_a="ONE", pre_b="VEC", pre_b_addr=slotted(0x113, 8),
-        a="VEC", a_addr=slotted(0xD0, 8, kstep=1), b="VEC", b_addr=slotted(0x162, kstep=1), neg=1,
-        wv=1, v_addr=slotted(0x114, 8), wres=1),
-    Instruction(
-        op="DOT", name="a_j = a'_j + e2 qdd_j", nout=6, ncol=1, nterm=1,
-        pre=1, pre_a="LROW_LA", pre_a_addr=slotted(0x70), pre_b="ONE",
-        a="UNIT", a_addr=shared(0, row=2), b="VEC", b_addr=slotted(0x114, 8),
-        wv=1, v_addr=slotted(0x50, 8)),
-]
-
-BODIES = {"outward": OUTWARD, "inward": INWARD, "accel": ACCEL}
-PASS_ORDER = ["outward", "inward", "accel"]
+ONE = "ONE"
+RECIP = "RECIP"
+RESULT = "RESULT"
 
 
 @dataclass(frozen=True)
 class Term:
-    column: int
-    round: int
-    pre: bool
-    k: int
-    first: bool
-    last: bool
+    a: object
+    b: object
+    negate: bool = False
 
 
-def rounds_of(instruction, lanes):
-    return -(-instruction.nout // lanes)
+@dataclass(frozen=True)
+class LaneWork:
+    output: object             # Ref or RESULT
+    terms: tuple
 
 
-def expand(instruction, lanes):
-    """Issue order of a DOT: column, round, optional pre-term, main terms."""
-    terms = []
-    for column in range(instruction.ncol):
-        for round_index in range(rounds_of(instruction, lanes)):
-            if instruction.pre:
-                terms.append(Term(column, round_index, True, 0, True, instruction.nterm == 0))
-            for k in range(instruction.nterm):
-                first = k == 0 and not instruction.pre
-                terms.append(Term(column, round_index, False, k, first, k == instruction.nterm - 1))
-    return terms
+@dataclass(frozen=True)
+class Round:
+    lanes: tuple               # work of lane 0 and lane 1 of each knot, None when idle
+
+    @property
+    def cycles(self):
+        return max(len(work.terms) for work in self.lanes if work is not None)
 
 
-def joint_order(pass_name, joints):
-    if pass_name == "inward":
-        return list(range(joints - 1, -1, -1))
-    return list(range(joints))
+@dataclass(frozen=True)
+class Instruction:
+    op: str                    # DOT, PIVOT, NOP
+    name: str
+    role: str                  # outward, accel (forward body), inward
+    rounds: tuple = ()
+    needs: tuple = ()          # joint offsets that must exist besides those of the references
+    knot: int = 0              # PIVOT: knot whose half is read
+    pivot: Ref = None
+    cycles: int = 0            # NOP
+    alone: bool = False        # NOP: only when the other role of the body is idle
+    pattern: tuple = None      # NOP: only at joints where j-1, j, j+1 exist as given
+
+    def refs(self):
+        found = []
+        if self.pivot is not None:
+            found.append(self.pivot)
+        for round_ in self.rounds:
+            for work in round_.lanes:
+                if work is None:
+                    continue
+                if isinstance(work.output, Ref):
+                    found.append(work.output)
+                for term in work.terms:
+                    for operand in (term.a, term.b):
+                        if isinstance(operand, Ref):
+                            found.append(operand)
+        return found
+
+    @property
+    def issue_cycles(self):
+        if self.op == "DOT":
+            return sum(round_.cycles for round_ in self.rounds)
+        if self.op == "NOP":
+            return self.cycles
+        return 0
+
+    @property
+    def macs(self):
+        return sum(len(work.terms) for round_ in self.rounds for work in round_.lanes if work is not None)
+
+
+def operand_rank(operand):
+    if operand in (ONE, RECIP):
+        return 2
+    return 1 if STORAGE[operand.storage].bank_class == "V" else 0
+
+
+def canonical(a, b, negate=False):
+    """The product is symmetric, so transform and inertia elements always take operand A and the
+    constants operand B; this keeps the crossbar's fan-in per operand small."""
+    if operand_rank(a) > operand_rank(b):
+        a, b = b, a
+    return Term(a, b, negate)
+
+
+def lane(output, terms):
+    return LaneWork(output, tuple(canonical(*term) for term in terms))
+
+
+def dot(name, role, rounds, needs=()):
+    return Instruction("DOT", name, role, tuple(Round(tuple(pair)) for pair in rounds), needs=needs)
+
+
+def nop(cycles, role, alone=False):
+    return Instruction("NOP", "wait", role, cycles=cycles, alone=alone)
+
+
+# OPERAND SHORTHANDS
+
+def E(row, column, joint=0):
+    return Ref("X", ("E", row, column), joint)
+
+
+def B(row, column, joint=0):
+    return Ref("X", ("B", row, column), joint)
+
+
+def IA(row, column, joint=0):
+    return Ref("IA", symmetric(row, column), joint)
+
+
+def Ia(row, column, joint=0):
+    return Ref("Ia", symmetric(row, column), joint)
+
+
+def vec(name, element, joint=0):
+    return Ref(name, element, joint)
+
+
+# PRIMITIVES: OUTWARD
+
+def velocity():
+    """v_j = X_j v_(j-1) + e2 qd_j; rows 0 and 1, then 3 and 4, then 2 and 5."""
+    parent = lambda k: vec("v", k, -1)
+    qd = vec("scalars", "qd")
+    rows = []
+    rows.append((lane(vec("v", 0), [(E(0, k), parent(k)) for k in range(3)]),
+                 lane(vec("v", 1), [(E(1, k), parent(k)) for k in range(3)])))
+    rows.append(tuple(lane(vec("v", 3 + r), [(B(r, k), parent(k)) for k in range(3)]
+                           + [(E(r, k), parent(3 + k)) for k in range(3)]) for r in (0, 1)))
+    rows.append((lane(vec("v", 2), [(E(2, k), parent(k)) for k in range(3)] + [(ONE, qd)]),
+                 lane(vec("v", 5), [(B(2, k), parent(k)) for k in range(3)]
+                      + [(E(2, k), parent(3 + k)) for k in range(3)])))
+    return dot("v_j = X_j v_(j-1) + e2 qd_j", "outward", rows)
+
+
+def momentum():
+    """h = I_j v_j, read from IA_j, which the builder has set to I_j."""
+    rows = []
+    for r0, r1 in ((0, 1), (3, 4), (2, 5)):
+        rows.append(tuple(lane(vec("h", r), [(IA(r, k), vec("v", k)) for k in range(6)]) for r in (r0, r1)))
+    return dot("h = I_j v_j", "outward", rows)
+
+
+def velocity_product():
+    """c_j = crm(v_j) e2 qd_j = qd (v1, -v0, 0, v4, -v3, 0)."""
+    qd = vec("scalars", "qd")
+    rows = [(lane(vec("c", 0), [(vec("v", 1), qd)]), lane(vec("c", 1), [(vec("v", 0), qd, True)])),
+            (lane(vec("c", 3), [(vec("v", 4), qd)]), lane(vec("c", 4), [(vec("v", 3), qd, True)]))]
+    return dot("c_j = crm(v_j) e2 qd_j", "outward", rows)
+
+
+# crf(v) h by output: (v element, h element, negate)
+BIAS_TERMS = {
+    0: [(1, 2, False), (2, 1, True), (4, 5, False), (5, 4, True)],
+    1: [(2, 0, False), (0, 2, True), (5, 3, False), (3, 5, True)],
+    2: [(0, 1, False), (1, 0, True), (3, 4, False), (4, 3, True)],
+    3: [(1, 5, False), (2, 4, True)],
+    4: [(2, 3, False), (0, 5, True)],
+    5: [(0, 4, False), (1, 3, True)],
+}
+
+
+# Term order of outputs 3 and 5, so that no cycle reads two elements of one bank
+BIAS_ORDER = {3: (1, 0), 5: (1, 0)}
+
+
+def bias(joint=-1, order=BIAS_ORDER):
+    """p = crf(v) h into pA, one joint behind the velocity."""
+    rows = []
+    for r0, r1 in ((0, 1), (2, 3), (4, 5)):
+        pair = []
+        for r in (r0, r1):
+            terms = [BIAS_TERMS[r][index] for index in order.get(r, range(len(BIAS_TERMS[r])))]
+            pair.append(lane(vec("pA", r, joint),
+                             [(vec("v", v, joint), vec("h", h, joint), negate) for v, h, negate in terms]))
+        rows.append(tuple(pair))
+    return dot("pA_(j-1) = crf(v_(j-1)) h", "outward", rows)
+
+
+# PRIMITIVES: INWARD
+
+def pivot(knot, joint=-1):
+    return Instruction("PIVOT", f"pivot read IA_(j-1)[2][2], knot {'AB'[knot]}", "inward",
+                       knot=knot, pivot=IA(2, 2, joint))
+
+
+def projected(joint=-1):
+    """W = R U for the rows other than 2, with U = IA e2."""
+    rows = [(lane(vec("W", 0, joint), [(IA(0, 2, joint), RECIP)]),
+             lane(vec("W", 1, joint), [(IA(1, 2, joint), RECIP)])),
+            (lane(vec("W", 3, joint), [(IA(3, 2, joint), RECIP)]),
+             lane(vec("W", 4, joint), [(IA(4, 2, joint), RECIP)])),
+            (lane(vec("W", 5, joint), [(IA(5, 2, joint), RECIP)]), None)]
+    return dot("W_(j-1) = R IA_(j-1) e2", "inward", rows)
+
+
+def torque_term():
+    """R u with u = tau - pA[2]."""
+    rows = [(lane(vec("Ru", 0), [(vec("scalars", "tau"), RECIP), (vec("pA", 2), RECIP, True)]), None)]
+    return dot("R u_j = R tau_j - R pA_j[2]", "inward", rows, needs=())
+
+
+# Ia output pairs and, per output, whether U takes the row (True) or the column index
+REDUCED_PAIRS = (((0, 0), (1, 1)), ((0, 1), (0, 3)), ((0, 4), (0, 5)), ((1, 3), (1, 4)),
+                 ((1, 5), (3, 3)), ((3, 4), (3, 5)), ((4, 4), (4, 5)), ((5, 5), None))
+
+
+def reduced(pairs=REDUCED_PAIRS, orientation=None):
+    """Ia = IA - U W^T on the rows and columns other than 2; row and column 2 of Ia are zero."""
+    orientation = orientation or {}
+    rows = []
+    for pair in pairs:
+        works = []
+        for element in pair:
+            if element is None:
+                works.append(None)
+                continue
+            r, c = element
+            u_index, w_index = (c, r) if orientation.get(element) else (r, c)
+            works.append(lane(Ia(r, c), [(IA(r, c), ONE), (IA(u_index, 2), vec("W", w_index), True)]))
+        rows.append(tuple(works))
+    return dot("Ia = IA_j - U W^T", "inward", rows, needs=(-1,))
+
+
+def reduced_bias():
+    """pa = pA + Ia c + U R u on the rows other than 2; pa[2] is tau."""
+    def work(r):
+        terms = [(vec("pA", r), ONE)]
+        terms += [(Ia(r, k), vec("c", k)) for k in (0, 1, 3, 4)]
+        terms += [(IA(r, 2), vec("Ru", 0))]
+        return lane(vec("pa", r), terms)
+    rows = [(work(0), work(1)), (work(3), work(4)), (work(5), None)]
+    return dot("pa = pA_j + Ia c_j + U R u_j", "inward", rows, needs=(-1,))
+
+
+def block(name, row, column):
+    """3x3 blocks of Ia: A (rows and columns 0, 1), Bm (rows 0, 1, columns 3 to 5), C."""
+    if name == "A":
+        return Ia(row, column)
+    if name == "Bm":
+        return Ia(row, 3 + column)
+    return Ia(3 + row, 3 + column)
+
+
+def full_rows(make, row_first=None):
+    """Nine outputs of a 3x3 product: three row pairs, the column-2 pair of rows 0 and 1, (2, 2).
+    With row_first = 2, row 2 and (2, 2) come first."""
+    rows = [(make(r, 0), make(r, 1)) for r in range(3)]
+    rows.append((make(0, 2), make(1, 2)))
+    rows.append((make(2, 2), None))
+    if row_first == 2:
+        rows = [rows[2], rows[4], rows[0], rows[1], rows[3]]
+    return rows
+
+
+def product_p():
+    """P = C E, C the lower-right block of Ia."""
+    make = lambda r, c: lane(vec("P", (r, c)), [(block("C", r, k), E(k, c)) for k in range(3)])
+    return dot("P = C E_j", "inward", full_rows(make), needs=(-1,))
+
+
+def product_g():
+    """G = E^T Bm + B^T C."""
+    def make(r, c):
+        terms = [(E(k, r), block("Bm", k, c)) for k in range(2)]
+        terms += [(B(k, r), block("C", k, c)) for k in range(3)]
+        return lane(vec("G", (r, c)), terms)
+    return dot("G = E_j^T Bm + B_j^T C", "inward", full_rows(make, row_first=2), needs=(-1,))
+
+
+def product_h():
+    """H = E^T A + B^T Bm^T, columns 0 and 1 (column 2 of A and row 2 of Bm are zero)."""
+    def make(r, c):
+        terms = [(E(k, r), block("A", k, c)) for k in range(2)]
+        terms += [(B(k, r), block("Bm", c, k)) for k in range(3)]
+        return lane(vec("H", (r, c)), terms)
+    rows = [(make(r, 0), make(r, 1)) for r in (2, 0, 1)]
+    return dot("H = E_j^T A + B_j^T Bm^T", "inward", rows, needs=(-1,))
+
+
+def update_tr():
+    """IA_(j-1) top-right block += G E."""
+    def make(r, c):
+        terms = [(IA(r, 3 + c, -1), ONE)] + [(vec("G", (r, k)), E(k, c)) for k in range(3)]
+        return lane(IA(r, 3 + c, -1), terms)
+    return dot("IA_(j-1) top right += G E_j", "inward", full_rows(make, row_first=2))
+
+
+def update_tl():
+    """IA_(j-1) top-left block += H E + G B, symmetric: (0,2)(2,2) first for the pivot, then
+    (0,0)(0,1) and (1,1)(1,2)."""
+    def make(r, c):
+        terms = [(IA(r, c, -1), ONE)]
+        terms += [(vec("H", (r, k)), E(k, c)) for k in range(2)]
+        terms += [(vec("G", (r, k)), B(k, c)) for k in range(3)]
+        return lane(IA(r, c, -1), terms)
+    rows = [(make(0, 2), make(2, 2)), (make(0, 0), make(0, 1)), (make(1, 1), make(1, 2))]
+    return dot("IA_(j-1) top left += H E_j + G B_j", "inward", rows)
+
+
+def update_br():
+    """IA_(j-1) bottom-right block += E^T P, symmetric: (0,0)(0,1), (1,1)(1,2), (2,0)(2,2)."""
+    def make(r, c):
+        terms = [(IA(3 + r, 3 + c, -1), ONE)] + [(E(k, r), vec("P", (k, c))) for k in range(3)]
+        return lane(IA(3 + r, 3 + c, -1), terms)
+    rows = [(make(0, 0), make(0, 1)), (make(1, 1), make(1, 2)), (make(2, 0), make(2, 2))]
+    return dot("IA_(j-1) bottom right += E_j^T P", "inward", rows)
+
+
+def update_bias():
+    """pA_j += X_(j+1)^T pa_(j+1), with pa[2] = tau."""
+    def pa(k):
+        return vec("scalars", "tau", 1) if k == 2 else vec("pa", k, 1)
+
+    def top(r, rows_e=range(3)):
+        terms = [(vec("pA", r), ONE)]
+        terms += [(E(k, r, 1), pa(k)) for k in rows_e]
+        terms += [(B(k, r, 1), pa(3 + k)) for k in range(3)]
+        return lane(vec("pA", r), terms)
+
+    def bottom(r):
+        terms = [(vec("pA", 3 + r), ONE)] + [(E(k, r, 1), pa(3 + k)) for k in range(3)]
+        return lane(vec("pA", 3 + r), terms)
+
+    rows = [(top(0), top(1)), (top(2), bottom(2)), (bottom(0), bottom(1))]
+    return dot("pA_j += X_(j+1)^T pa_(j+1)", "inward", rows)
+
+
+# PRIMITIVES: ACCELERATION
+
+def acceleration():
+    """a'_j = X_j a_(j-1) + c_j; a'[2] goes to ap2, the rest to a_j."""
+    parent = lambda k: vec("a", k, -1)
+    rows = []
+    rows.append(tuple(lane(vec("a", r), [(vec("c", r), ONE)] + [(E(r, k), parent(k)) for k in range(3)])
+                      for r in (0, 1)))
+    rows.append(tuple(lane(vec("a", 3 + r), [(vec("c", 3 + r), ONE)]
+                           + [(B(r, k), parent(k)) for k in range(3)]
+                           + [(E(r, k), parent(3 + k)) for k in range(3)]) for r in (0, 1)))
+    rows.append((lane(vec("ap2", 0), [(E(2, k), parent(k)) for k in range(3)]),
+                 lane(vec("a", 5), [(B(2, k), parent(k)) for k in range(3)]
+                      + [(E(2, k), parent(3 + k)) for k in range(3)])))
+    return dot("a'_j = X_j a_(j-1) + c_j", "accel", rows)
+
+
+def joint_acceleration():
+    """a_j[2] = Ru - W a'_j (W[2] taken as zero) and qdd_j = that minus a'_j[2], in one round."""
+    terms = [(vec("Ru", 0), ONE)] + [(vec("W", k), vec("a", k), True) for k in ACTIVE]
+    rows = [(lane(vec("a", 2), terms), lane(RESULT, terms + [(vec("ap2", 0), ONE, True)]))]
+    return dot("a_j[2] = R u_j - W_j a'_j, qdd_j = a_j[2] - a'_j[2]", "accel", rows)
+
+
+# PROGRAM
+
+def forward_body():
+    return [velocity(), acceleration(), bias(), velocity_product(), momentum(), joint_acceleration()]
+
+
+def inward_body():
+    return [reduced(), update_bias(), product_p(), product_g(), product_h(), torque_term(),
+            update_tl(), pivot(0), update_br(), pivot(1), update_tr(), projected(), reduced_bias()]
+
+
+BODY_NAMES = ("forward", "inward")
 
 
 @dataclass
 class Program:
-    lanes: int
     bodies: dict = field(default_factory=dict)
-    issue_cache: dict = field(default_factory=dict, compare=False, repr=False)
 
-    def with_body(self, pass_name, body):
+    def with_body(self, name, body):
         bodies = dict(self.bodies)
-        bodies[pass_name] = list(body)
-        return Program(self.lanes, bodies)
+        bodies[name] = list(body)
+        return Program(bodies)
 
     def rom(self):
-        """Flat ROM: each body followed by END; returns (entries, start pc per pass)."""
         entries = []
         starts = {}
-        for pass_name in PASS_ORDER:
-            starts[pass_name] = len(entries)
-            entries.extend(self.bodies[pass_name])
-            entries.append(END)
+        for name in BODY_NAMES:
+            starts[name] = len(entries)
+            entries.extend(self.bodies[name])
+            entries.append(Instruction("END", "end of body", name))
         return entries, starts
 
 
-def table_program(lanes=LANES):
-    return Program(lanes, {name: list(body) for name, body in BODIES.items()})
-
+def table_program():
+    return Program({"forward": forward_body(), "inward": inward_body()})

@@ -1,3 +1,4 @@
+import copy
 import heapq
 import sys
 import time
@@ -11,13 +12,17 @@ import fixed
 import gen_cases
 import gen_program
 import reference
-from fdu_model import Device, Sweep, answer_beats, decode_states, split_packets
-from program import Address
+from fdu_model import Device, answer_beats, decode_states, split_packets
+from layout import default_layout
 
 # Bounds against the double-precision reference on the workload's arms
 ERROR_BOUND_LSB = 512
 ERROR_BOUND_RELATIVE = 0.01
 RANGE_BOUND = 64.0
+
+# Sweep of 8 knots of 8 joints at 125 cycles a joint and knot, plus the plan's allowance
+SWEEP_BUDGET = 8100
+SERVO_CYCLES = 8448
 
 
 # ARITHMETIC
@@ -82,53 +87,90 @@ def test_transform_builder_against_float():
 # PROGRAM
 
 def test_program_is_hazard_free():
-    program = gen_program.build_program()
-    assert gen_program.verify(program) == []
+    program, layout = gen_program.build_program()
+    assert gen_program.verify(program, layout) == []
 
 
-def test_program_is_hazard_free_with_waits():
-    program = gen_program.build_program()
-    waits = lambda pair, joint: (7 * pair + 3 * joint) % 11
-    assert gen_program.verify(program, waits, sizes=[(1, 5), (2, 6), (8, 5)]) == []
+def test_program_is_hazard_free_with_a_slow_builder():
+    # The sequencer waits on the ready bits, so a late or slow builder only costs time
+    program, layout = gen_program.build_program()
+    for delay in (0, 37, 150):
+        for joints, knots in [(1, 5), (2, 6), (8, 5)]:
+            schedule = gen_program.build_schedule(program, layout, joints, knots, 2, builder_start=delay,
+                                                  builder_delay=delay)
+            assert gen_program.check(schedule) == [], (delay, joints, knots)
+
+
+def test_layout_is_the_table_layout():
+    program, layout = gen_program.build_program()
+    assert layout.colours == default_layout().colours
+    for bank_class, used in layout.words_used.items():
+        assert used <= 256, bank_class
 
 
 def test_rom_file_is_current():
-    expected = gen_program.rom_text(gen_program.build_program())
-    assert gen_program.ROM_PATH.read_text() == expected
+    program, _ = gen_program.build_program()
+    assert gen_program.ROM_PATH.read_text() == gen_program.rom_text(program)
 
 
-def planted_hazards(body_name, index, **changes):
-    program = gen_program.build_program()
+def test_cycle_budget():
+    program, layout = gen_program.build_program()
+    cycles, _ = gen_program.horizon_cycles(program, layout, 8, 8)
+    estimate = gen_program.bench_estimate(program, layout)
+    print(f"sweep of 8 joints x 8 knots: {cycles} cycles, {cycles / 64:.1f} a joint and knot; "
+          f"bench_horizon_cycles estimate {estimate['total']}")
+    assert cycles <= SWEEP_BUDGET
+    assert cycles <= 125 * 64
+    assert estimate["total"] <= SERVO_CYCLES
+
+
+def planted_hazards(body_name, index, sizes=((3, 4),), **changes):
+    program, layout = gen_program.build_program()
     body = list(program.bodies[body_name])
     body[index] = replace(body[index], **changes)
     planted = program.with_body(body_name, body)
-    return {hazard.kind for _, _, hazard in gen_program.verify(planted, sizes=[(3, 2)])}
+    return {hazard.kind for _, _, hazard in gen_program.verify(planted, layout, sizes=list(sizes))}
+
+
+def body_index(body_name, name, op="DOT"):
+    program, _ = gen_program.build_program()
+    return next(index for index, entry in enumerate(program.bodies[body_name])
+                if entry.op == op and entry.name.startswith(name))
 
 
 def test_checker_catches_planted_bank_conflict():
-    # An odd V base spreads an output round over two words of one V bank
-    index = [entry.name for entry in gen_program.build_program().bodies["outward"]].index(
-        "h = I_j v_j, capture v_j")
-    kinds = planted_hazards("outward", index, v_addr=Address(base=0x151, slot=1))
-    assert "bank conflict" in kinds
+    # Two elements of Ia that G reads in one cycle, put in one bank
+    program, layout = gen_program.build_program()
+    planted = copy.copy(layout)
+    planted.colours = dict(layout.colours)
+    planted.colours[("Ia", (3, 3))] = layout.colours[("Ia", (3, 4))]
+    schedule = gen_program.build_schedule(program, planted, 3, 2)
+    assert "bank conflict" in {hazard.kind for hazard in gen_program.check(schedule)}
 
 
 def test_checker_catches_missing_waits():
-    inward = gen_program.build_program().bodies["inward"]
-    assert inward[0].op == "RECIP" and inward[0].wait_cycles > 0
-    assert "pivot spacing" in planted_hazards("inward", 0, wait_cycles=0)
-    wait_index = next(index for index, entry in enumerate(inward) if entry.op == "NOP")
-    assert planted_hazards("inward", wait_index, wait_cycles=0) & {"reciprocal latency", "read after write"}
+    program, _ = gen_program.build_program()
+    inward = program.bodies["inward"]
+    before_reduced = body_index("inward", "Ia =") - 1
+    before_pivot = body_index("inward", "pivot read IA_(j-1)[2][2], knot B", "PIVOT") - 1
+    before_projected = body_index("inward", "W_(j-1)") - 1
+    for index in (before_reduced, before_pivot, before_projected):
+        assert inward[index].op == "NOP"
+    assert "read after write" in planted_hazards("inward", before_reduced, cycles=0)
+    assert "pivot spacing" in planted_hazards("inward", before_pivot, cycles=0)
+    assert "reciprocal latency" in planted_hazards("inward", before_projected, cycles=0)
+
+
+def test_checker_catches_a_builder_that_is_not_waited_for():
+    program, layout = gen_program.build_program()
+    schedule = gen_program.build_schedule(program, layout, 8, 6, 2, builder_delay=300, wait=False)
+    assert "stale data" in {hazard.kind for hazard in gen_program.check(schedule)}
 
 
 # MODEL
 
 def run_horizon(arm, states):
-    sweep = Sweep(4)
-    device = Device()
-    device.sweep = sweep
-    for data in arms.config_image(arm, len(states)):
-        device.config_write(data)
+    sweep = configured_sweep(arm, len(states))
     return sweep.run_horizon(states, arm.joints, len(states), 0)
 
 
@@ -173,64 +215,70 @@ def configured_sweep(arm, knots):
 
 
 def run_timed(arm, states):
-    """Runs the issue stream at its edges. A read sees the bank writes landed before its edge;
-    LOCAL and RECIP operands see the captures and reciprocal loads landed before edge 2."""
-    program = gen_program.build_program()
-    entries, _ = program.rom()
+    """Runs the issue stream at its edges, with the builder's writes at theirs. A read sees the
+    bank writes landed before its edge; a RECIP operand sees the loads landed before edge 2."""
+    program, layout = gen_program.build_program()
     knots = len(states)
+    joints = arm.joints
     sweep = configured_sweep(arm, knots)
+    schedule = gen_program.build_schedule(program, layout, joints, knots)
     memory_events = []
     register_events = []
     order = 0
-    instance = None
-    built_pair = None
-    for issue in gen_program.simulate(program, arm.joints, knots):
+    for job in schedule.jobs:
+        words = sweep.build_values(states, joints, knots, job.pair, job.joint)
+        for edge, bank, word, _ in job.writes:
+            order += 1
+            halves = words[(bank, word)]
+            for knot in (0, 1):
+                if halves[knot] is not None:
+                    heapq.heappush(memory_events, (edge, order, ("bank", (bank, word), knot, halves[knot])))
+    landings = {}
+    for write in schedule.writes:
+        landings.setdefault((id(write.issue), write.lane), []).append(write)
+    accumulators = [0] * 4
+    clipped = [False] * 4
+    for issue in schedule.issues:
         while memory_events and memory_events[0][0] < issue.edge:
-            _, _, values, index, value = heapq.heappop(memory_events)
-            values[index] = value
+            sweep.apply(heapq.heappop(memory_events)[2])
         while register_events and register_events[0][0] < issue.edge + 2:
-            _, _, values, index, value = heapq.heappop(register_events)
-            values[index] = value
-        knot_index = 2 * issue.pair + issue.knot
-        enabled = knot_index < knots
-        instruction = entries[issue.pc]
-        if issue.pair != built_pair:
-            built_pair = issue.pair
-            for knot in (2 * issue.pair, 2 * issue.pair + 1):
-                if knot < knots:
-                    sweep.build_knot(states, arm.joints, knot)
+            _, _, knot, value = heapq.heappop(register_events)
+            sweep.recip[knot] = value
+        enabled = tuple(2 * issue.pair + knot < knots for knot in (0, 1))
         order += 1
         if issue.kind == "pivot":
-            value = sweep.pivot_read(instruction, issue.joint, issue.knot, knot_index, enabled)
-            heapq.heappush(register_events, (issue.edge + gen_program.RECIP_LATENCY, order, sweep.recip, issue.knot, value))
+            bank, word = issue.reads[0]
+            value = sweep.pivot_value((bank, word), issue.knot, 2 * issue.pair + issue.knot, issue.joint,
+                                      enabled[issue.knot])
+            heapq.heappush(register_events, (issue.edge + gen_program.RECIP_LATENCY, order, issue.knot, value))
             continue
-        key = (issue.pair, issue.joint, issue.pc, issue.knot)
-        if key != instance:
-            instance = key
-            accumulators = [0] * sweep.lanes
-            clipped = [False] * sweep.lanes
-        captured = sweep.step_term(instruction, issue.joint, issue.knot, issue.term, accumulators, clipped)
-        if captured is not None and enabled:
-            heapq.heappush(register_events, (issue.edge + 3, order, sweep.local[issue.knot], issue.term.k, captured))
-        if issue.term.last:
-            for values, index, value in sweep.round_writes(instruction, issue.joint, issue.knot, knot_index,
-                                                           enabled, 0, issue.term, accumulators, clipped):
-                order += 1
-                heapq.heappush(memory_events, (issue.edge + gen_program.WRITE_LATENCY, order, values, index, value))
-    for _, _, values, index, value in sorted(memory_events + register_events, key=lambda event: event[:2]):
-        values[index] = value
+        done = sweep.term_cycle(issue.ops, accumulators, clipped, enabled)
+        for kind, location, knot, value in sweep.output_writes(done, issue.pair, knots, 0):
+            position = next(position for position, op in enumerate(issue.ops)
+                            if op is not None and op.last and (op.output[0] == "result") == (kind == "result")
+                            and (kind == "result" or op.output[1:] == location))
+            writes = landings[(id(issue), position)]
+            if kind == "result":
+                write = next(write for write in writes if write.word == location)
+            else:
+                write = writes[0]
+            order += 1
+            heapq.heappush(memory_events, (write.landing, order, (kind, location, knot, value)))
+    while memory_events:
+        sweep.apply(heapq.heappop(memory_events)[2])
     return sweep
 
 
 def test_timed_execution_matches_model():
-    for joints, knots in [(1, 3), (2, 2), (3, 3), (5, 1), (8, 3)]:
+    for joints, knots in [(1, 3), (2, 2), (3, 3), (5, 1), (8, 3), (8, 8)]:
         arm = arms.serial_arm(joints, seed=300 + joints)
         states = arms.random_states(arm, knots, seed=joints)
         sequential = configured_sweep(arm, knots)
         sequential.run_horizon(states, joints, knots, 0)
         timed = run_timed(arm, states)
         assert timed.results == sequential.results, (joints, knots)
-        assert timed.la == sequential.la and timed.v == sequential.v, (joints, knots)
+        assert timed.banks == sequential.banks, (joints, knots)
+        assert timed.recip_loads == sequential.recip_loads, (joints, knots)
 
 
 def test_answer_packing():
