@@ -164,17 +164,17 @@ further beats of the same packet are consumed and ignored.
    * - Bits
      - Field
    * - 95:92
-     - space: 0 register, 1 lane matrix bank (LA), 2 lane transform bank (LX), 3 vector store (V)
+     - space: 0 register, 1 single-port bank
    * - 91:88
-     - lane, for spaces 1 and 2
+     - bank, for space 1: 0 model store, 1 and 2 joint transforms, 3 to 5 articulated inertias,
+       6 to 9 intermediates
    * - 81:72
-     - address: register number; word (bits 79:72) and half (bit 80) for LA and LX; element
-       address (bits 81:72) for V
+     - address: register number; word (bits 79:72) and half (bit 80) for space 1
    * - 23:0
      - value
 
-Other bits must be zero. A write to a nonexistent register or lane is ignored. A read of a memory
-space returns 0. Configuration packets wait at the input until no accepted state packet is in
+Other bits must be zero. A write to a nonexistent register or bank, or to spaces 2 and 3, is
+ignored. A read of a memory space returns 0. Configuration packets wait at the input until no accepted state packet is in
 flight, that is until the last beat of its answer has been taken, so a configuration can never
 change under a running horizon.
 

@@ -67,135 +67,219 @@ Memories
 
 Ten single-port ``RM_IHPSG13_1P_256x48_c2_bm_bist`` and three two-port
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros, each behind a wrapper with an input register stage
-and a read-data register at the macro pins. A 48-bit word holds two values, half 0 in bits 23:0
-and half 1 in bits 47:24; the bit mask writes one half alone. ``L`` is the number of lanes
-(``LANES``, 4 in this build).
+and a read-data register at the macro pins. A 48-bit word has half 0 in bits 23:0 and half 1 in
+bits 47:24, and the bit mask writes one half alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Bank
+     - Number
      - Macro
      - Contents
      - Clients
-   * - ``LA0`` .. ``LA3``
+   * - ``M``, model store
+     - 0
      - 1P 256x48
-     - lane ``l``'s rows of the articulated inertias and lane-row vectors, two knot slots
-     - sweep (lane ``l`` own rows, broadcast reads), configuration
-   * - ``LX0`` .. ``LX3``
+     - ``I_j``, ``E_T`` and ``B_T`` of every joint, two values a word
+     - configuration writes, transform builder reads
+   * - ``T0``, ``T1``, joint transforms
+     - 1, 2
      - 1P 256x48
-     - lane ``l``'s rows of ``X_j`` and ``X_j^T`` for two knot slots; spatial inertias ``I_j``
-     - transform builder writes, sweep reads, configuration
-   * - ``V0``, ``V1``
+     - ``E`` and ``B`` of every joint, two knot-pair slots
+     - builder writes, sweep reads
+   * - ``N0`` .. ``N2``, articulated inertias
+     - 3 to 5
      - 1P 256x48
-     - vectors and joint scalars for two knot slots; tree transforms; base vectors
-     - sweep, transform builder, configuration
+     - the 21 values of ``IA_j`` of every joint, two knot-pair slots
+     - builder writes ``I_j``, sweep reads and writes
+   * - ``V0`` .. ``V3``, intermediates
+     - 6 to 9
+     - 1P 256x48
+     - velocities, bias forces, projected columns, ``R u``, joint rate and torque, and the
+       temporaries of the inward pass
+     - sweep, builder (joint rate and torque), configuration (base vectors)
    * - staging 0, 1
+     - --
      - 2P 256x32
      - one horizon each, one value per word in bits 23:0
      - port A ingress writes, port B transform builder reads
    * - results
+     - --
      - 2P 256x32
      - two regions of 64 accelerations, one value per word
-     - port A lane 0 writes, port B egress reads
+     - port A lane writes, port B egress reads
 
-Five lanes would need twelve single-port banks, so ``LANES`` is 3 or 4 in this organization.
+The two knots of a pair run the same instruction in the same cycle, so every word of a ``T``,
+``N`` or ``V`` bank holds one element for both of them: knot A in half 0 and knot B in half 1. One
+read serves both knots, and one write stores an output of both. When the last knot of an odd
+horizon runs alone, half 1 is not written. The model store holds the arm model, which both knots
+share, two values to a word. The sweep never reads it, so it is not on the operand crossbar.
 
-Lane-row layout
-~~~~~~~~~~~~~~~
+Each single-port bank serves one access per cycle, with the sequencer's reads first, then the
+lanes' writes, then the transform builder and configuration access. A lane output reaches its
+wrapper at edge 7 and waits in a write queue of two entries. It is written at the first edge from
+edge 8 on at which the sequencer does not read that bank, in order, so the sequencer never holds a
+term for a write. The reference model schedules every queue and finds at most one waiting entry.
+The builder and configuration access wait on a busy flag that the wrapper raises a cycle ahead for
+a sequencer read or a queued write, since the sequencer registers its addresses a cycle early. The
+sequencer itself never stalls inside a pass, because the reciprocal's latency is fixed. It starts a
+joint of a knot pair only when the builder has flagged that joint ready for both knots, and
+configuration writes and reads wait until no accepted horizon is in flight.
 
-A matrix ``M`` in lane-row layout at word ``b`` of family ``LA`` or ``LX`` keeps element
-``M[o][k]`` in bank ``o mod L``, word ``b + k``, half ``o div L``. Lane ``l`` thus finds rows ``l``
-and ``l + L`` in its own bank, and one word read per bank gives every lane its own row element. A
-vector in lane-row layout is a one-column matrix.
-
-Vector layout
-~~~~~~~~~~~~~
-
-``V0`` and ``V1`` form one store of 1,024 values addressed by an element address ``EA``: pair
-``q = EA >> 1`` lies in bank ``q & 1``, word ``q >> 1``, half ``EA & 1``. Four consecutive elements
-from a multiple of two lie in two words of different banks, so four lanes can write a vector round
-in one cycle.
+The two-port macros have no collision logic. Each staging half and each result region carries an
+owner bit. Ingress takes a staging half only when it is free, and ``in_ready`` stays low while both
+halves are held. The transform builder reads a joint only from the cycle after ingress's fourth
+write of it, and frees the half after its last read. The sequencer starts a horizon only when a
+result region is free, and egress frees a region after its last beat. A testbench assertion checks
+that the two ports never meet on one address. The ``_DLY`` pins are tied to 1, and the BIST ports
+are tied inactive.
 
 Memory map
 ~~~~~~~~~~
 
-Knot slot ``s`` (0 or 1) holds one knot of the pair in flight; joint ``j`` is 0 to 7.
+Every stored object of a ``T``, ``N`` or ``V`` bank has a base word, a stride and a fixed bank for
+each of its elements. An element sits in its bank at word
+
+``base + (slot x indices + index) x stride + offset``
+
+where ``index`` is the joint, plus one for ``v`` and ``a`` (index 0 holds the base vector),
+``indices`` is 8 (9 for ``v`` and ``a``), ``slot`` is the knot pair's number modulo 2 for the
+objects with two slots and 0 otherwise, and ``offset`` is the element's position in the list of
+its bank below. Matrix elements are named by row and column. ``IA`` keeps the upper triangle of the
+symmetric 6x6, ``Ia`` the upper triangle over rows and columns 0, 1, 3, 4 and 5, ``P`` and ``G`` are
+3x3 and ``H`` is 3x2.
 
 .. list-table::
    :header-rows: 1
 
-   * - Family
-     - Address
-     - Contents
-   * - LA
-     - ``0x80 s + 8 j + c``, ``c`` 0..5
-     - ``IA_j`` (lane-row)
-   * - LA
-     - ``0x80 s + 0x40 + 4 j``
-     - ``c_j`` (lane-row)
-   * - LA
-     - ``0x80 s + 0x41 + 4 j``
-     - ``pA_j`` (lane-row)
-   * - LA
-     - ``0x80 s + 0x60 + c``, ``c`` 0..6
-     - ``Ia``; word 6 holds ``W_j`` (lane-row)
-   * - LA
-     - ``0x80 s + 0x68 + c``, ``c`` 0..5
-     - ``T = X_j^T Ia`` (lane-row)
-   * - LA
-     - ``0x80 s + 0x70``
-     - ``a'_j`` (lane-row)
-   * - LX
-     - ``0x60 s + 12 j + c``, ``c`` 0..5
-     - ``X_j`` rows (lane-row)
-   * - LX
-     - ``0x60 s + 12 j + 6 + c``
-     - ``X_j^T`` rows (lane-row)
-   * - LX
-     - ``0xC0 + 8 j + c``
-     - spatial inertia ``I_j``, all 36 elements (lane-row, configuration)
-   * - V
-     - ``0x180 s + 8 (j + 1) + e``
-     - ``v_j``; ``j = -1`` holds zeros (configuration)
-   * - V
-     - ``0x180 s + 0x48 + 8 (j + 1) + e``
-     - ``a_j``; ``j = -1`` holds the base acceleration (configuration)
-   * - V
-     - ``0x180 s + 0x90 + 8 j + e``
-     - ``c_j``; element 6 holds ``u_j``
-   * - V
-     - ``0x180 s + 0xD0 + 8 j + e``
-     - ``W_j``
-   * - V
-     - ``0x180 s + 0x110 + 8 j``
-     - joint scalars: element 0 ``qd_j``, 1 ``tau_j``, 3 ``R_j u_j``, 4 ``qdd_j``
-   * - V
-     - ``0x180 s + 0x150``, ``0x158``, ``0x162``
-     - ``h = I_j v_j``, ``pa``, ``a'_j``
-   * - V
-     - ``0x300 + 32 j``
-     - ``E_T`` row-major at elements 0..8, ``B_T`` at 16..24 (configuration)
-   * - staging
-     - ``32 n + 4 j + f``
-     - knot ``n``, joint ``j``: ``f`` = 0 cos q, 1 sin q, 2 qd, 3 tau
-   * - results
-     - ``64 g + 8 n + j``
-     - region ``g``, knot ``n``, joint ``j``: ``qdd``
+   * - Object
+     - Base, stride, slots
+     - Elements by bank
+   * - ``X``: ``E`` and ``B`` of ``X_j``
+     - 0, 9, 2
+     - T0: E00 E02 E11 E20 E22 B01 B10 B12 B21; T1: E01 E10 E12 E21 B00 B02 B11 B20 B22
+   * - ``IA``: articulated inertia
+     - 0, 7, 2
+     - N0: 03 11 14 15 22 35 44; N1: 00 05 12 13 24 25 34; N2: 01 02 04 23 33 45 55
+   * - joint rate and torque
+     - 0, 1, 2
+     - V0: qd; V2: tau
+   * - ``c``: velocity product
+     - 16, 1, 2
+     - V0: 4; V1: 1; V2: 3; V3: 0
+   * - ``pA``: bias force
+     - 32, 2, 1
+     - V0: 1 5; V1: 2; V2: 3; V3: 0 4
+   * - ``W``: projected column times ``R``
+     - 48, 2, 1
+     - V0: 4; V1: 0 5; V2: 3; V3: 1
+   * - ``Ru``
+     - 64, 1, 1
+     - V2
+   * - ``v``: velocity
+     - 72, 2, 1
+     - V0: 2; V1: 0 3; V2: 1 5; V3: 4
+   * - ``h``: momentum
+     - 90, 2, 1
+     - V0: 5; V1: 0 3; V2: 1; V3: 2 4
+   * - ``Ia``: reduced inertia
+     - 106, 4, 1
+     - V0: 01 05 13; V1: 03 34 35 55; V2: 00 04 15 44; V3: 11 14 33 45
+   * - ``pa``: reduced bias force
+     - 138, 2, 1
+     - V0: 4; V1: 0 5; V2: 1; V3: 3
+   * - ``P``
+     - 154, 3, 1
+     - V0: 00 11 22; V1: 01 12; V2: 02 20; V3: 10 21
+   * - ``G``
+     - 178, 3, 1
+     - V0: 02 11; V1: 10 21; V2: 00 12 22; V3: 01 20
+   * - ``H``
+     - 202, 2, 1
+     - V0: 00 11; V1: 20; V2: 21; V3: 01 10
+   * - ``a``: acceleration
+     - 218, 2, 1
+     - V0: 0 5; V1: 1; V2: 4; V3: 2 3
+   * - ``ap2``: ``a'_j[2]``
+     - 236, 1, 1
+     - V0
 
-``a'_j`` sits at an element address of 2 mod 4 so that ``W_j[k]`` and ``a'_j[k]`` lie in different
-vector banks and can be read in one cycle. The configuration writes ``I_j``, the tree transforms,
-the zero velocity and the base acceleration of both slots; the reference model produces this image.
+The banks are assigned so that no cycle of the program reads two elements of one bank. The
+reference model derives the assignment from the program and checks it, and the assignment fits in
+144 words of each ``T`` bank, 112 of each ``N`` bank and 244 of each ``V`` bank. The other banks
+are mapped as follows:
+
+- Model store, joint ``j``: ``I_j`` at words ``32 j`` to ``32 j + 10``, the upper triangle row by
+  row with value ``i`` in word ``32 j + i div 2``, half ``i mod 2``. ``E_T`` and ``B_T`` row-major at
+  words ``32 j + 12`` to ``32 j + 20`` the same way (values 0 to 8 ``E_T``, 9 to 17 ``B_T``).
+- Staging: word ``32 n + 4 j + f`` holds knot ``n``, joint ``j``, field ``f`` (0 cos q, 1 sin q,
+  2 qd, 3 tau).
+- Results: word ``64 g + 8 n + j`` holds ``qdd`` of region ``g``, knot ``n``, joint ``j``.
+
+The configuration writes ``I_j``, ``E_T`` and ``B_T`` of every joint to the model store, zeros to
+``v`` index 0 and the base acceleration to ``a`` index 0, both halves. The reference model
+produces this image.
 
 Sweep machine
 -------------
 
 The lanes, the crossbar and the reciprocal are driven by the sweep sequencer from a short program
-of vector primitives, one body for each pass. For every joint of a pass the sequencer runs the body
-instruction by instruction, each instruction once for knot A (slot 0) and then once for knot B
-(slot 1). The other knot's instruction fills the pipeline latency between dependent instructions.
-The program is generated by the reference model (``model/gen_program.py``) into
-``rtl/fdu_program_rom.sv``; the instruction fields are declared in ``rtl/fdu_pkg.sv``.
+of vector primitives. Lanes 0 and 1 compute for knot A of the pair and lanes 2 and 3 for knot B.
+In every cycle both pairs of lanes run the same term of the same primitive, each with the half of
+its knot. A primitive is a fixed list of rounds. In each round the two lanes of a knot compute one
+output each, and each lane runs its own list of terms, so a lane with fewer terms idles until the
+round ends. The primitives, the bank assignment and the order of terms are generated and checked
+by the reference model (``model/program.py``, ``model/gen_program.py``), which writes the program
+into ``rtl/fdu_program_rom.sv``.
+
+Operand A of a lane comes from ``T0``, ``T1``, ``N0`` to ``N2`` or ``V0`` to ``V3``, operand B from
+``V0`` to ``V3``, the constant one or the lane's reciprocal register. The crossbar thus needs 9
+sources at operand A and 6 at operand B of every lane, and the half is fixed by the lane's knot.
+The product is symmetric, so the model always puts a transform or inertia element on A and a
+constant on B.
+
+Formulation
+~~~~~~~~~~~
+
+The passes of the Function section are computed as follows, with ``U = IA e2``:
+
+- ``IA_j`` starts as ``I_j``, which the transform builder copies into the ``N`` banks when it
+  builds the joint, and the inward pass adds ``X^T Ia X`` of the child in place. No lane cycle
+  copies an inertia, and ``h = I_j v_j`` reads ``IA_j`` before the inward pass changes it.
+- Every symmetric 6x6 keeps and computes its 21 values (``IA``), or 15 for ``Ia``, whose row
+  and column 2 are zero after the rank-one update. ``W`` is computed on rows 0, 1, 3, 4 and 5.
+- ``X^T Ia X`` runs on 3x3 blocks through the zero block of ``X``. With ``Ia = [A Bm; Bm^T C]``,
+  where ``A`` is nonzero on rows and columns 0 and 1 only and ``Bm`` on rows 0 and 1, the pass
+  forms ``P = C E``, ``G = E^T Bm + B^T C`` and ``H = E^T A + B^T Bm^T`` and then adds
+  ``H E + G B`` to the top-left block, ``G E`` to the top-right block and ``E^T P`` to the
+  bottom-right block of ``IA_(j-1)``.
+- ``pa`` is computed on rows 0, 1, 3, 4 and 5 as ``pA + Ia c + U (R u)``. Its row 2 equals
+  ``tau``, which the update of ``pA_(j-1)`` reads directly.
+- In the acceleration pass, ``a_j[2] = R u - W a'_j`` and ``qdd_j = a_j[2] - a'_j[2]`` take
+  ``W[2]`` as zero and one, respectively, and run in one round, so ``a_j = a'_j + e2 qdd_j`` costs
+  no extra step.
+
+A joint of a knot takes 428 multiply-accumulates: 86 outward, 298 inward and 44 for the
+acceleration.
+
+Passes and bodies
+~~~~~~~~~~~~~~~~~
+
+The program has two bodies. The forward body holds the outward pass of knot pair ``p`` and the
+acceleration pass of pair ``p - 1``, which fill each other's waits. The inward body holds the
+inward pass of one pair. A horizon of ``K`` knots has ``P = ceil(K/2)`` pairs and runs
+
+``forward(0), inward(0), forward(1), inward(1), ..., inward(P-1), forward(P)``
+
+so ``forward(0)`` runs the outward pass alone and ``forward(P)`` the acceleration pass alone. The
+forward body runs for ``j`` from 0 to ``JOINTS`` and the inward body for ``j`` from ``JOINTS`` down
+to 0. An instruction acts on joint ``j`` plus a fixed offset, and it issues only when every joint
+that it names exists (the ``v`` and ``a`` of joint -1 are the base vectors) and its knot pair
+exists. The bodies are software-pipelined in this way. In the forward body the bias force of
+joint ``j - 1`` follows the velocity of joint ``j``. In the inward body, joint ``j`` updates
+``IA_(j-1)`` and ``pA_j``, reads the pivots of joint ``j - 1`` and computes its ``W``, so that the
+first iteration (``j = JOINTS``) only reads the last joint's pivots and ``W``.
 
 Instructions
 ~~~~~~~~~~~~
@@ -204,124 +288,101 @@ Instructions
    :header-rows: 1
 
    * - Op
-     - Cycles
+     - Fields
      - Action
-   * - ``NOP``
-     - ``wait``
-     - nothing
-   * - ``RECIP``
-     - 1
-     - reads the pivot (a broadcast element, operand ``a``) into the reciprocal unit for this knot
    * - ``DOT``
-     - ``ncol x rounds x (pre + nterm)``
-     - dot products on the lanes, below
+     - primitive, role
+     - issues the primitive's rounds, one term a cycle on every lane
+   * - ``PIVOT``
+     - knot
+     - reads ``IA_(j-1)[2][2]`` for one knot into the reciprocal unit, at the edge of the next
+       term, without an issue cycle of its own
+   * - ``NOP``
+     - cycles, role, alone, joint pattern
+     - idles for the given cycles
    * - ``END``
-     - 0
-     - end of a pass body
+     -
+     - ends a body
 
-A ``DOT`` computes ``nout`` outputs for each of ``ncol`` columns. Output ``o`` runs on lane
-``o mod L`` in round ``o div L``, so ``rounds = ceil(nout / L)``. The issue order is column, then
-round, then an optional pre-term, then ``nterm`` main terms, one term a cycle on every lane at once.
-Lanes without an output in a round compute but write nothing. An instruction marked ``skip_last``
-is skipped for the last joint of its pass.
+The role (outward, acceleration or inward) selects the knot pair: ``p`` for outward and inward,
+``p - 1`` for acceleration. A ``NOP`` runs only when its role's pair exists and, with ``alone``
+set, when the other role of the forward body has no pair, that is in ``forward(0)`` or
+``forward(P)``. With a joint pattern it runs only where the existence of joints ``j - 1``, ``j``
+and ``j + 1`` matches the pattern (ROM bits 0, 1 and 2). The waits thus cost nothing in the
+iterations that do not need them.
 
-Each term has an A and a B operand. With ``k`` the main-term index (0 for the pre-term), ``c`` the
-column, ``j`` the joint and ``s`` the knot slot, every address is
-``base + s x slot_offset + j x jstride + k x kstep + c x cstep``, taken modulo 256 for LA and LX
-words and modulo 1,024 for element addresses. Slot offsets are 0x80 for LA, 0x60 for LX and 0x180
-for V.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Source
-     - Operand
-     - Value
-   * - ``ONE``
-     - A, B
-     - ``0x008000``
-   * - ``UNIT``
-     - A
-     - one when ``o`` equals the ``row`` field, else zero
-   * - ``LROW_LA``, ``LROW_LX``
-     - A
-     - the lane's own bank, word from the address, half ``o div L``
-   * - ``VEC``
-     - A, B
-     - element address from the address, broadcast to every lane
-   * - ``MEL_LA``, ``MEL_LX``
-     - A, B
-     - element ``M[row + k][.]``: bank ``(row + k) mod L``, word from the address without the
-       ``k`` term, half ``(row + k) div L``, broadcast
-   * - ``LOCAL``
-     - A
-     - the lane's local copy of the knot's last captured vector, through a cross-product table
-   * - ``RECIP``
-     - B
-     - the lane's reciprocal register of this knot
-
-Flags: ``neg`` negates the main terms; ``capt`` makes every lane keep B of main term ``k`` as
-local element ``k`` of this knot. Results go to any of: ``wla``, the lane's own LA bank at the
-address without the ``k`` term, half ``o div L``; ``wv``, element address plus ``o``; ``wres``
-(lane 0 only), results address ``64 g + 8 n + j``.
-
-The cross-product tables give, for output ``o`` and term ``k``, the local element and a sign,
-which negates the term (together with ``neg``).
-Table 0 (``crm(v) e2``, one term) is ``(+v1, -v0, 0, +v4, -v3, 0)``. Table 1 (``crf(v) h``, six
-terms over ``k`` = element of ``h``) is:
+The primitives follow, with ``'`` marking joint ``j - 1`` for ``v`` and ``a`` and joint ``j + 1``
+in the update of ``pA_j``. Every term is the product of the two values named, a leading ``-``
+negates it, and ``k`` runs upward.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``o``
-     - k=0
-     - k=1
-     - k=2
-     - k=3
-     - k=4
-     - k=5
-   * - 0
-     - 0
-     - -v2
-     - +v1
-     - 0
-     - -v5
-     - +v4
-   * - 1
-     - +v2
-     - 0
-     - -v0
-     - +v5
-     - 0
-     - -v3
-   * - 2
-     - -v1
-     - +v0
-     - 0
-     - -v4
-     - +v3
-     - 0
-   * - 3
-     - 0
-     - 0
-     - 0
-     - 0
-     - -v2
-     - +v1
-   * - 4
-     - 0
-     - 0
-     - 0
-     - +v2
-     - 0
-     - -v0
-   * - 5
-     - 0
-     - 0
-     - 0
-     - -v1
-     - +v0
-     - 0
+   * - Primitive
+     - Rounds, lane 0 and lane 1
+     - Terms of an output, in order
+   * - ``v_j = X_j v_(j-1) + e2 qd_j``
+     - (v0, v1), (v3, v4), (v2, v5)
+     - ``v_r``, r = 0, 1: ``E[r][k] v'[k]``, k = 0..2. ``v_(3+r)``: ``B[r][k] v'[k]``, then
+       ``E[r][k] v'[3+k]``. ``v2``: ``E[2][k] v'[k]``, then ``qd x 1``. ``v5``: ``B[2][k] v'[k]``,
+       then ``E[2][k] v'[3+k]``
+   * - ``a'_j = X_j a_(j-1) + c_j``
+     - (a0, a1), (a3, a4), (ap2, a5)
+     - ``a_r``: ``c_r x 1``, ``E[r][k] a'[k]``. ``a_(3+r)``: ``c_(3+r) x 1``, ``B[r][k] a'[k]``,
+       ``E[r][k] a'[3+k]``. ``ap2``: ``E[2][k] a'[k]``. ``a5``: ``B[2][k] a'[k]``,
+       ``E[2][k] a'[3+k]``
+   * - ``pA_(j-1) = crf(v_(j-1)) h``
+     - (p0, p1), (p2, p3), (p4, p5)
+     - ``p0``: ``v1 h2``, ``-v2 h1``, ``v4 h5``, ``-v5 h4``. ``p1``: ``v2 h0``, ``-v0 h2``,
+       ``v5 h3``, ``-v3 h5``. ``p2``: ``v0 h1``, ``-v1 h0``, ``v3 h4``, ``-v4 h3``. ``p3``:
+       ``-v2 h4``, ``v1 h5``. ``p4``: ``v2 h3``, ``-v0 h5``. ``p5``: ``-v1 h3``, ``v0 h4``
+   * - ``c_j = crm(v_j) e2 qd_j``
+     - (c0, c1), (c3, c4)
+     - ``v1 qd``, ``-v0 qd``, ``v4 qd``, ``-v3 qd``
+   * - ``h = I_j v_j``
+     - (h0, h1), (h3, h4), (h2, h5)
+     - ``h_r``: ``IA[r][k] v[k]``, k = 0..5
+   * - ``a_j[2]`` and ``qdd_j``
+     - (a2, result)
+     - ``Ru x 1``, ``-W[k] a[k]`` for k = 0, 1, 3, 4, 5, and for ``qdd`` then ``-ap2 x 1``
+   * - ``Ia = IA_j - U W^T``
+     - (00, 11), (01, 03), (04, 05), (13, 14), (15, 33), (34, 35), (44, 45), (55, -)
+     - ``Ia[r][c]``: ``IA[r][c] x 1``, ``-IA[r][2] W[c]``
+   * - ``pA_j += X_(j+1)^T pa_(j+1)``
+     - (pA0, pA1), (pA2, pA5), (pA3, pA4)
+     - ``pA_r``, r = 0..2: ``pA_r x 1``, ``E'[k][r] pa'[k]`` with ``pa'[2] = tau'``,
+       ``B'[k][r] pa'[3+k]``. ``pA_(3+r)``: ``pA_(3+r) x 1``, ``E'[k][r] pa'[3+k]``
+   * - ``P = C E_j``
+     - (P00, P01), (P10, P11), (P20, P21), (P02, P12), (P22, -)
+     - ``C[r][k] E[k][c]``
+   * - ``G = E_j^T Bm + B_j^T C``
+     - (G20, G21), (G22, -), (G00, G01), (G10, G11), (G02, G12)
+     - ``E[k][r] Bm[k][c]``, k = 0, 1, then ``B[k][r] C[k][c]``, k = 0..2
+   * - ``H = E_j^T A + B_j^T Bm^T``
+     - (H20, H21), (H00, H01), (H10, H11)
+     - ``E[k][r] A[k][c]``, k = 0, 1, then ``B[k][r] Bm[c][k]``, k = 0..2
+   * - ``R u_j``
+     - (Ru, -)
+     - ``tau R``, ``-pA2 R``
+   * - ``IA_(j-1)`` top left
+     - (02, 22), (00, 01), (11, 12)
+     - ``IA[r][c] x 1``, ``H[r][k] E[k][c]``, k = 0, 1, ``G[r][k] B[k][c]``, k = 0..2
+   * - ``IA_(j-1)`` bottom right
+     - (33, 34), (44, 45), (35, 55)
+     - ``IA[3+r][3+c] x 1``, ``E[k][r] P[k][c]``, with (35) computed as block row 2, column 0
+   * - ``IA_(j-1)`` top right
+     - (23, 24), (25, -), (03, 04), (13, 14), (05, 15)
+     - ``IA[r][3+c] x 1``, ``G[r][k] E[k][c]``
+   * - ``W_(j-1) = R U``
+     - (W0, W1), (W3, W4), (W5, -)
+     - ``IA[r][2] R``
+   * - ``pa``
+     - (pa0, pa1), (pa3, pa4), (pa5, -)
+     - ``pA_r x 1``, ``Ia[r][k] c_k`` for k = 0, 1, 3, 4, ``IA[r][2] Ru``
+
+``A``, ``Bm`` and ``C`` are the blocks of ``Ia`` (``A[k][c] = Ia[k][c]``, ``Bm[k][c] = Ia[k][3+c]``,
+``C[k][c] = Ia[3+k][3+c]``), and a symmetric element is read from the upper triangle. The
+result of the ``qdd`` output goes to the results bank, both knots in turn.
 
 Pipeline
 ~~~~~~~~
@@ -340,7 +401,7 @@ the wrapper's input register one cycle before.
      - bank read-data register
    * - 2
      - lane operand registers, through the crossbar
-     - reciprocal input register
+     - reciprocal input register, the half of the pivot's knot
    * - 3, 4
      - multiply stages
      - normalize
@@ -351,10 +412,10 @@ the wrapper's input register one cycle before.
      - writeback register (last term of an output)
      - two Newton steps, two multiplies each, two cycles a multiply (edges 6 to 13)
    * - 7
-     - wrapper input register (write)
+     - wrapper write queue
      -
-   * - 8
-     - bank write
+   * - 8 or later
+     - bank write, at the first edge without a sequencer read of that bank
      -
    * - 14
      -
@@ -364,148 +425,140 @@ the wrapper's input register one cycle before.
      - broadcast register in the lane cluster
    * - 16
      -
-     - reciprocal register of the knot in every lane
+     - reciprocal register of the knot's two lanes
 
-The program is free of hazards by construction, and the model checks it over every joint count:
+The pivot of knot A and the pivot of knot B are read from the same word at least 8 cycles apart,
+because the reciprocal unit's multiplier serves one pivot for eight cycles. Each is registered in
+its knot's lanes exactly 16 cycles after its own read. ``W_(j-1)`` is issued at the first edge at
+which both reciprocals are in their lanes, which is 15 cycles after knot B's pivot read in the
+first iteration of the inward pass and later in the others.
 
-- one access per single-port bank and edge, reads at edge 0 of a term and writes at edge 8 of an
-  output's last term, by the sequencer and the lanes;
+The program is free of hazards by construction, and the model checks it over every joint count
+with the builder's accesses and two horizons back to back:
+
+- one access per single-port bank and edge: sequencer reads (pivot reads included), queued lane
+  writes and builder writes, with no queue over two entries;
 - a word is read no earlier than one edge after it is written;
-- a ``LOCAL`` term comes at least two cycles after the capturing term;
-- a ``RECIP`` operand is read at least 15 cycles after the pivot read, and before the same knot's
+- every read of a knot pair's slot sees that pair's data, so the builder writes a slot only after
+  the pair before has read it for the last time and before the pair's first read;
+- a ``RECIP`` operand is read at least 15 cycles after its knot's pivot read, and before that knot's
   next pivot reaches the lanes;
 - two pivot reads are at least 8 cycles apart.
-
-A ``DOT``'s own results land in the banks that its later rounds and columns still read, which no
-``NOP`` between instructions can avoid. The sequencer therefore holds a term (or a pivot read) for
-one cycle whenever a lane write is scheduled on a bank that the term reads at its read edge; it
-knows every write eight cycles ahead from its own delay line, and writes of a disabled knot count
-too, so the timing does not depend on the data. The accumulators keep their value over the gap.
-The hold is deterministic and the model schedules it exactly.
-
-``wait_cycles`` on a ``DOT`` or ``RECIP`` adds that many idle cycles after each knot's issue of
-it (a ``RECIP`` carries 7, so pivot reads are 8 cycles apart); a ``NOP`` idles once.
-
-The transform builder and configuration access are the other clients of the single-port banks. They
-have lower priority at every wrapper and wait while the sequencer, which registers its addresses a
-cycle early, marks the bank busy. Apart from the write holds, the sequencer never waits inside a
-pass body.
 
 Program
 ~~~~~~~
 
-Per joint and knot, with the generator's ``NOP`` instructions left out:
+The ROM holds 39 entries, 18 of them ``NOP`` that apply only at the first or last joints or in the
+passes that run one role alone.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pass
-     - Step
-     - Operands
-     - Cycles
-   * - outward
+   * - Body
+     - Primitive
+     - Role
+     - Cycles a joint
+     - Terms a knot
+   * - forward
      - ``v_j = X_j v_(j-1) + e2 qd_j``
-     - pre ``UNIT(2) x qd``; ``LROW_LX(X_j) x VEC(v_(j-1))``
-     - 14
-   * - outward
-     - ``h = I_j v_j``, capture ``v_j``
-     - ``LROW_LX(I_j) x VEC(v_j)``
-     - 12
-   * - outward
+     - outward
+     - 15
+     - 28
+   * - forward
+     - ``a'_j = X_j a_(j-1) + c_j``
+     - acceleration
+     - 17
+     - 31
+   * - forward
+     - ``pA_(j-1) = crf(v_(j-1)) h``
+     - outward
+     - 10
+     - 18
+   * - forward
      - ``c_j = crm(v_j) e2 qd_j``
-     - ``LOCAL(0) x VEC(qd)``
+     - outward
      - 2
-   * - outward
-     - ``pA_j = crf(v_j) h``
-     - ``LOCAL(1) x VEC(h)``
-     - 12
-   * - outward
-     - ``IA_j = I_j``
-     - ``LROW_LX(I_j) x ONE``, 6 columns
-     - 12
+     - 4
+   * - forward
+     - ``h = I_j v_j``
+     - outward
+     - 18
+     - 36
+   * - forward
+     - ``a_j[2]`` and ``qdd_j``
+     - acceleration
+     - 7
+     - 13
    * - inward
-     - pivot read ``IA_j[2][2]``
-     - ``RECIP``
-     - 1
+     - ``Ia = IA_j - U W^T``
+     - inward
+     - 16
+     - 30
    * - inward
-     - ``u_j = tau_j - pA_j[2]``
-     - pre ``ONE x VEC(tau)``; ``ONE x MEL_LA(pA_j, row 2)``, negated
-     - 2
+     - ``pA_j += X_(j+1)^T pa_(j+1)``
+     - inward
+     - 18
+     - 33
    * - inward
-     - ``W_j = R U_j``
-     - ``LROW_LA(IA_j column 2) x RECIP``
-     - 2
+     - ``P = C E_j``, ``G``, ``H``
+     - inward
+     - 15, 25, 15
+     - 27, 45, 30
    * - inward
      - ``R u_j``
-     - ``VEC(u_j) x RECIP``
-     - 1
+     - inward
+     - 2
+     - 2
    * - inward
-     - ``Ia = IA_j - U_j W_j^T``
-     - pre ``LROW_LA(IA_j) x ONE``; ``LROW_LA(U_j) x VEC(W_j)``, negated, 6 columns
-     - 24
+     - ``IA_(j-1)`` top left, pivot A, bottom right, pivot B, top right
+     - inward
+     - 18, 12, 20
+     - 36, 24, 36
    * - inward
-     - ``pa = pA_j + Ia c_j + W_j u_j``
-     - pre ``LROW_LA(pA_j) x ONE``; ``LROW_LA(Ia) x VEC(c_j)``, 7 terms
-     - 16
-   * - inward (``j > 0``)
-     - ``T = X_j^T Ia``
-     - ``LROW_LX(X_j^T) x MEL_LA(Ia)``, 6 columns
-     - 72
-   * - inward (``j > 0``)
-     - ``IA_(j-1) += T X_j``
-     - pre ``LROW_LA(IA_(j-1)) x ONE``; ``LROW_LA(T) x MEL_LX(X_j)``, 6 columns
-     - 84
-   * - inward (``j > 0``)
-     - ``pA_(j-1) += X_j^T pa``
-     - pre ``LROW_LA(pA_(j-1)) x ONE``; ``LROW_LX(X_j^T) x VEC(pa)``
-     - 14
-   * - outward
-     - ``a'_j = X_j a_(j-1) + c_j``
-     - pre ``LROW_LA(c_j) x ONE``; ``LROW_LX(X_j) x VEC(a_(j-1))``
-     - 14
-   * - outward
-     - ``qdd_j = R u_j - W_j^T a'_j``
-     - pre ``ONE x VEC(R u_j)``; ``VEC(W_j) x VEC(a'_j)``, negated; to results
-     - 7
-   * - outward
-     - ``a_j = a'_j + e2 qdd_j``
-     - pre ``LROW_LA(a'_j) x ONE``; ``UNIT(2) x VEC(qdd_j)``
-     - 4
+     - ``W_(j-1)``
+     - inward
+     - 3
+     - 5
+   * - inward
+     - ``pa``
+     - inward
+     - 18
+     - 30
 
-With the generator's waits and the write holds, a knot pair takes ``311 + 702 (JOINTS - 1)``
-cycles with four lanes (5,225 at eight joints, from the first read to the last write), so a horizon
-of eight knots of eight joints takes 20,917 cycles of sweep. That is more than twice the servo
-period of 8,448 cycles (see Throughput). ``python3 model/gen_program.py`` prints the table for
-every size.
-
-The cross-product tables give zero for outputs 6 and 7. A disabled knot B still reads and loads
-a reciprocal from its slot's stale data; its ready bits are neither waited for nor cleared.
+In the middle of a horizon a joint of a pair takes 69 cycles of the forward body and 162 of the
+inward body without a wait. ``python3 model/gen_program.py`` prints the full listing with every
+``NOP``, the bank assignment, the hazard check and the cycle figures below.
 
 Knot pairs and slots
 ~~~~~~~~~~~~~~~~~~~~
 
-A horizon's knots run in pairs: knot ``2p`` in slot 0 as knot A and ``2p+1`` in slot 1 as knot B.
-The last knot of an odd horizon runs alone: knot B's instructions still issue, so the timing is
-unchanged, but its writes, captures and flags are disabled.
+A horizon's knots run in pairs: knot ``2p`` as knot A and ``2p+1`` as knot B, both in slot
+``p mod 2`` of the objects with two slots (``X``, ``IA``, joint rate and torque, ``c``). The last
+knot of an odd horizon runs alone: the lanes of knot B still compute and its pivot is still read,
+so the timing is unchanged, but its halves are not written and its flags are not set.
 
-Each slot has a ready bit for every joint. The transform builder builds knot ``n`` into slot
-``n mod 2``, joint by joint, once that joint's bit is clear, and sets it. The sequencer starts the
-outward-velocity body of joint ``j`` only when both knots' bits for ``j`` are set (knot A's alone
-for an odd last knot), and clears them after the outward-acceleration body of ``j``. This is the
-only place where the sequencer waits. The builder thus runs up to a whole pair ahead, never
-overwrites a slot that the sweep still needs, and no slot waits on another.
+Each slot has a ready bit for every joint. The transform builder builds joint ``j`` of pair ``p``
+once that bit is clear, and sets it. The sequencer starts the forward body at joint ``j`` of a pass
+with an outward pair only when that pair's bit for ``j`` is set, and clears the bit of pair ``p - 1``
+for joint ``j`` when the acceleration of that joint has issued, which is the slot's last read.
+This is the only place where the sequencer waits. The builder thus runs up to a pair ahead and
+never overwrites a slot that the sweep still needs.
 
 Transform builder
 ~~~~~~~~~~~~~~~~~
 
-For each knot and joint the builder reads cos q, sin q, qd and tau from its staging half, reads
-``E_T`` and ``B_T`` from the vector store, and computes with its own multiplier, by the arithmetic
-above:
+For each joint of a pair the builder reads cos q, sin q, qd and tau of both knots from its staging
+half, and ``I_j``, ``E_T`` and ``B_T`` (20 words) from the model store. With its one multiplier it
+computes, by the arithmetic above and in 48 multiplies for the two knots:
 
 - ``E[0][k] = c E_T[0][k] + s E_T[1][k]`` and ``E[1][k] = c E_T[1][k] - s E_T[0][k]`` (the first
   named term first); ``E[2][k] = E_T[2][k]``; ``B`` alike from ``B_T``.
-- It writes ``X_j = [E 0; B E]`` and ``X_j^T`` in lane-row layout (rows that do not exist are
-  written as zero) and ``(qd, tau)`` as one word of the joint scalars, all in the knot's slot.
+
+It then writes, each word with both knots' values, joint rate and torque to ``V0`` and ``V2``, the
+21 values of ``I_j`` as the initial ``IA_j`` to the ``N`` banks, and the 18 values of ``E`` and
+``B`` to ``T0`` and ``T1``, all in the pair's slot: 41 writes, one a cycle at most, each at an edge
+at which the bank's busy flag is low. The model lets the builder start the next joint 48 cycles
+after the last, so it builds a joint of a pair in about the time the outward pass takes for it.
 
 It starts a horizon only after ingress has ended that packet with the correct length, and frees the
 staging half after the last read.
@@ -516,7 +569,7 @@ Horizons
 Ingress takes a free staging half at the first beat of a state packet and checks the length at
 every beat. A correct packet is queued for the builder and the sequencer. The sequencer starts a
 horizon only when a result region is free; it takes regions alternately and marks the region done
-after the horizon's last pair. Egress answers in arrival order: a correct packet's results once its
+after the horizon's last write. Egress answers in arrival order: a correct packet's results once its
 region is done, a rejected packet's markers at once, a status beat for a configuration read. Egress
 frees a region after its last beat. A stalled output therefore stops the sweep, then the builder,
 then the input, and nothing is overwritten.
@@ -524,13 +577,86 @@ then the input, and nothing is overwritten.
 Throughput
 ~~~~~~~~~~
 
-With four lanes the sweep runs at about 75% lane use in the rounds (six rows on four lanes),
-computes all 36 elements of each symmetric inertia, and loses about 11% to write holds, so a knot
-takes about 2,600 cycles against the plan's 1,000. With three lanes a six-output primitive still
-takes two rounds, and a pair costs 5,263 cycles against 5,225, so the lane count barely moves the
-throughput in this organization. The figure ``bench_horizon_cycles`` is measured by the testbench's
-workload and recorded in the README. Closing the gap needs a change of the lane organization (rows
-per lane, symmetric storage) and is outside this revision.
+The reference model gives the sweep of a horizon, from its first read to its last write, with the
+builder's accesses and waits included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Joints
+     - 1 knot
+     - 2 knots
+     - 4 knots
+     - 6 knots
+     - 8 knots
+     - Cycles a joint and knot at 8 knots
+   * - 1
+     - 126
+     - 127
+     - 230
+     - 371
+     - 512
+     - 64.0
+   * - 2
+     - 414
+     - 415
+     - 768
+     - 1,121
+     - 1,474
+     - 92.1
+   * - 4
+     - 914
+     - 915
+     - 1,730
+     - 2,545
+     - 3,360
+     - 105.0
+   * - 6
+     - 1,398
+     - 1,399
+     - 2,676
+     - 3,953
+     - 5,230
+     - 109.0
+   * - 8
+     - 1,882
+     - 1,883
+     - 3,622
+     - 5,361
+     - 7,100
+     - 110.9
+
+At eight joints a knot pair takes 1,739 cycles in the middle of a horizon, 108.7 a joint and knot,
+against the budget of 125. The lanes do useful work in 88% of their cycles over the whole
+horizon. The rest is the rounds in which one lane of a knot idles (odd output counts and uneven
+term counts) and the first and last forward passes, which run one role alone.
+
+The bench figure ``bench_horizon_cycles`` runs from the first state beat accepted to the last
+acceleration beat accepted, with horizons paced at 8,448 cycles. For 8 joints and 8 knots the
+model estimates it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - ingress, 64 state beats, one every fourth cycle, first to last accepted
+     - 252
+   * - last staging write and builder start
+     - 7
+   * - builder lead, joint 0 of knots 0 and 1
+     - 84
+   * - sweep, first read to last write
+     - 7,100
+   * - egress, 4 cycles to the first beat, then 32 beats one a cycle
+     - 36
+   * - total
+     - 7,479
+
+Each horizon then ends before the next one's packet is complete, so no horizon waits for the one
+before. The estimate rests on the model's timing of the builder and egress, which the RTL must meet
+or the bench will show the difference. The RTL of this organization is not written yet, so the
+README's measured figure (47,843) still belongs to the previous one.
 
 Clocks, reset and test
 ----------------------
@@ -600,9 +726,11 @@ Runs ``route-1`` to ``route-3`` used a first estimate, a core of 2,370.24 x 1,58
 0.115 mm2, so that core ended at 54.4%.
 
 - Two macro columns flush with the west and east core edges, R0 or MX only. West, north to
-  south: staging 0 and 1, ``LX0`` and ``LA0``, ``LX1`` and ``LA1``. East: results and ``V0``,
-  ``LX2`` and ``LA2``, ``LX3`` and ``LA3``, ``V1``. Back-to-back macros stand 40 um apart under a
-  hard placement blockage.
+  south: staging 0 and 1, ``M`` and ``T0``, ``T1`` and ``N0``. East: results and ``N1``, ``N2``
+  and ``V0``, ``V1`` and ``V2``, ``V3``. Back-to-back macros stand 40 um apart under a hard
+  placement blockage. Runs ``route-1`` to ``route-4`` had the previous per-lane banks in the same
+  thirteen places (west ``LX0`` and ``LA0``, ``LX1`` and ``LA1``; east results and ``V0``, ``LX2``
+  and ``LA2``, ``LX3`` and ``LA3``, ``V1``).
 - Facing pairs share a pin channel of 140 um that opens toward the center under a soft blockage
   at its mouth. A pair of single-port banks brings about 330 nets through the mouth: primary and
   secondary write data, addresses and halves, and read data of two macros. Metal3 (routing
@@ -634,15 +762,15 @@ Cell and area budget
 --------------------
 
 The plan set ``LANES`` after the first synthesis, within 3 to 5, to come nearest 32,000 logic
-cells. Five lanes need twelve single-port banks, which the floorplan does not hold. With three
-lanes the design synthesizes to about 4,600 fewer cells, but two of the ten single-port banks
-(``LA3``, ``LX3``) would hold nothing, and the model gives the same cycles per knot pair (5,263
-against 5,225), because a six-row primitive takes two rounds either way. We keep four lanes.
+cells. With three lanes the previous organization synthesized to about 4,600 fewer cells. The sweep
+organization of this revision gives two lanes to each knot of the pair in flight, so it is
+specified for four lanes only, and we keep four.
 
 The flat synthesis with the flow's settings (run ``place-fix3``) gives 45,690 logic cells
 (without ABC's buffers and ties) and 6,228 flops, against the plan's 32,000 and about 4,000. The
 lanes take about 6,500 cells each, of which the 288-flop local file and the Booth multiplier are
-most; the transform builder takes about 8,900 (plan 3,000), mostly its 18-value register file. That
+most (the new organization has no local file); the transform builder takes about 8,900 (plan
+3,000), mostly its 18-value register file. That
 placement used 1.92 mm2 of the first 3.25 mm2 core (59%), and the outline in the floorplan section
 is derived from it. The frozen RTL gives 45,692 logic cells and 6,267 flops, and 51.6% of the new
 core after placement (run ``route-1``).
@@ -666,6 +794,11 @@ the second multiply stage, because placement left that path as the only failing 
 bench run ``single_joint`` (one joint, eight knots) gave every even knot the answer of the knot
 two before it. From here an RTL change needs a reason from a report, a review finding or a
 failing test, and CI runs coverage with the bench and mutants.
+
+The sweep organization of this revision is such a change, made for the failing figure
+``bench_horizon_cycles``. It is specified here and settled in the reference model. Its RTL, the
+program ROM, the bench's case files and the floorplan scripts' bank names follow it and are not
+written yet, so the model's checks of the ROM file and of the case files fail until then.
 
 Timing exceptions and levels
 ----------------------------

@@ -3,11 +3,8 @@ from collections import defaultdict
 from dataclasses import dataclass, field, replace
 from pathlib import Path
 
-from layout import Layout, cycle_reads
-from program import (
-    BANK_NUMBER, CLASS_BANKS, LANES, ONE, RECIP, RESULT, RESULTS_BANK, STORAGE, Instruction, Ref,
-    table_program,
-)
+from layout import Layout
+from program import LANES, ONE, RECIP, RESULT, RESULTS_BANK, STORAGE, Instruction, table_program
 
 ROOT = Path(__file__).resolve().parent.parent
 ROM_PATH = ROOT / "rtl" / "fdu_program_rom.sv"
@@ -191,7 +188,7 @@ class BuildJob:
 class Schedule:
     """Sequencer issue stream with lane write landings and the transform builder's accesses."""
 
-    def __init__(self, program, layout, joints, knots, horizons=1, ready=None, start=0, builder_start=0):
+    def __init__(self, program, layout, joints, knots, horizons=1, ready=None, start=0):
         self.program = program
         self.layout = layout
         self.joints = joints
@@ -200,12 +197,11 @@ class Schedule:
         self.horizons = horizons
         self.ready = ready or {}
         self.edge = start
-        self.builder_start = builder_start
         self.issues = []
         self.reads_at = defaultdict(dict)
         self.writes = []
         self.iteration_start = {}
-        self.accel_end = {}
+        self.last_use = {}
         self.horizon_first = {}
         self.cache = {}
         self.run()
@@ -233,6 +229,7 @@ class Schedule:
             bank, word = self.layout.ref_location(instruction.pivot, joint, slot)
             self.record(Issue(self.edge, pass_, joint, pc, instruction, pair, "pivot", reads=((bank, word),),
                               knot=instruction.knot))
+            self.note_use(instruction, pass_, pair, joint, self.edge)
             return
         key = (pc, joint, slot)
         if key not in self.cache:
@@ -254,8 +251,14 @@ class Schedule:
                 if op is not None and op.last:
                     self.request(issue, lane_index, op.output)
             self.edge += 1
-        if instruction.role == "accel" and instruction.name.startswith("a'_j"):
-            self.accel_end[(pass_.horizon, pair, joint)] = self.edge
+        self.note_use(instruction, pass_, pair, joint, self.edge - 1)
+
+    def note_use(self, instruction, pass_, pair, joint, edge):
+        """Last read of each joint's slotted data by this pair, which frees the slot for the builder."""
+        for ref in instruction.refs():
+            if STORAGE[ref.storage].slotted:
+                key = (pass_.horizon, pair, joint + ref.joint)
+                self.last_use[key] = max(self.last_use.get(key, 0), edge)
 
     def record(self, issue):
         if self.horizon_first.get(issue.pass_.horizon) is None:
@@ -344,9 +347,7 @@ def simulate_builder(schedule, start=0, delay=0):
     layout = schedule.layout
     jobs = builder_jobs(schedule)
     previous_user = {}
-    release = {}
-    for (horizon, pair, joint), edge in schedule.accel_end.items():
-        release[(horizon, pair, joint)] = edge
+    release = {key: edge + 1 for key, edge in schedule.last_use.items()}
     next_start = start
     write_edge = start - 1
     ready = {}
@@ -535,16 +536,6 @@ def configurations():
     for joints in CHECKED_JOINTS:
         for knots in CHECKED_KNOTS:
             yield joints, knots
-
-
-_LAYOUTS = {}
-
-
-def program_layout(program):
-    key = id(program.bodies["forward"][0])
-    if key not in _LAYOUTS:
-        _LAYOUTS[key] = Layout(program)
-    return _LAYOUTS[key]
 
 
 def first_hazard(program, layout, joints, knots, horizons=1):
