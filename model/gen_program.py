@@ -180,7 +180,6 @@ class BuildJob:
     horizon: int
     pair: int
     joint: int
-    start: int = 0
     writes: list = field(default_factory=list)   # (edge, bank, word, what)
     done: int = 0
 
@@ -358,7 +357,6 @@ def simulate_builder(schedule, start=0, delay=0):
         if user is not None:
             begin = max(begin, release.get(user, 0))
         begin += delay
-        job.start = begin
         next_start = begin + BUILDER_MULTIPLIES
         for name, element, index, slot, ready_after in builder_write_list(layout, job):
             bank, word = layout.location(name, element, index + STORAGE[name].shift, slot)

@@ -1,6 +1,6 @@
 from collections import defaultdict
 
-from program import BANK_WORDS, CLASS_BANKS, JOINTS_MAX, ONE, RECIP, STORAGE, Ref
+from program import BANK_WORDS, CLASS_BANKS, JOINTS_MAX, STORAGE, Ref
 
 # Model store words, per joint: I (21 values, upper triangle row by row) then E_T and B_T row-major
 MODEL_JOINT_WORDS = 32
@@ -153,10 +153,6 @@ class Layout:
                 banks[self.colours[(name, element)]].append(element)
             rows.append((name, storage, self.bases[name], self.strides[name], dict(banks)))
         return rows
-
-
-def operand_is_bank(operand):
-    return operand not in (ONE, RECIP)
 
 
 _DEFAULT = []

@@ -1,7 +1,6 @@
 from dataclasses import dataclass, field
 
 LANES = 4
-KNOT_LANES = 2
 JOINTS_MAX = 8
 
 # BANKS
@@ -267,27 +266,25 @@ def projected(joint=-1):
 def torque_term():
     """R u with u = tau - pA[2]."""
     rows = [(lane(vec("Ru", 0), [(vec("scalars", "tau"), RECIP), (vec("pA", 2), RECIP, True)]), None)]
-    return dot("R u_j = R tau_j - R pA_j[2]", "inward", rows, needs=())
+    return dot("R u_j = R tau_j - R pA_j[2]", "inward", rows)
 
 
-# Ia output pairs and, per output, whether U takes the row (True) or the column index
+# Ia output pairs
 REDUCED_PAIRS = (((0, 0), (1, 1)), ((0, 1), (0, 3)), ((0, 4), (0, 5)), ((1, 3), (1, 4)),
                  ((1, 5), (3, 3)), ((3, 4), (3, 5)), ((4, 4), (4, 5)), ((5, 5), None))
 
 
-def reduced(pairs=REDUCED_PAIRS, orientation=None):
+def reduced():
     """Ia = IA - U W^T on the rows and columns other than 2; row and column 2 of Ia are zero."""
-    orientation = orientation or {}
     rows = []
-    for pair in pairs:
+    for pair in REDUCED_PAIRS:
         works = []
         for element in pair:
             if element is None:
                 works.append(None)
                 continue
             r, c = element
-            u_index, w_index = (c, r) if orientation.get(element) else (r, c)
-            works.append(lane(Ia(r, c), [(IA(r, c), ONE), (IA(u_index, 2), vec("W", w_index), True)]))
+            works.append(lane(Ia(r, c), [(IA(r, c), ONE), (IA(r, 2), vec("W", c), True)]))
         rows.append(tuple(works))
     return dot("Ia = IA_j - U W^T", "inward", rows, needs=(-1,))
 

@@ -161,6 +161,17 @@ def test_checker_catches_missing_waits():
     assert "reciprocal latency" in planted_hazards("inward", before_projected, cycles=0)
 
 
+def test_checker_catches_a_full_write_queue():
+    program, layout = gen_program.build_program()
+    schedule = gen_program.build_schedule(program, layout, 8, 4)
+    depth = gen_program.WRITE_QUEUE_DEPTH
+    try:
+        gen_program.WRITE_QUEUE_DEPTH = schedule.queue_depth() - 1
+        assert "write queue" in {hazard.kind for hazard in gen_program.check(schedule)}
+    finally:
+        gen_program.WRITE_QUEUE_DEPTH = depth
+
+
 def test_checker_catches_a_builder_that_is_not_waited_for():
     program, layout = gen_program.build_program()
     schedule = gen_program.build_schedule(program, layout, 8, 6, 2, builder_delay=300, wait=False)
