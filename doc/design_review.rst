@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Each row
 gives the failing case, its severity, the fix and the test or run that covers it. The first twelve
-rows come from the review of the architecture plan, the last four from a second review of the plan
-and the requirements.
+rows come from the review of the architecture plan, rows 13 to 16 from a second review of the plan
+and the requirements, and rows 17 to 23 from the review of the sweep organization with two lanes
+per knot and element-interleaved banks.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +124,81 @@ and the requirements.
      - Each knot starts on a new beat, joint 2m in bits 23:0, the unused upper half is zero, length
        ``KNOTS`` x ceil(``JOINTS``/2).
      - bench run ``odd`` (7 joints)
+   * - 17
+     - A state packet of the wrong length takes a staging half at its first beat, but only the
+       transform builder frees a half, after its last read, and it never reads a rejected packet.
+       Two wrong-length packets in a row (63 beats each with 8 joints and 8 knots) hold both halves,
+       so ``in_ready`` stays low for good. One such packet leaves the block with a single half, which
+       horizons paced at 8,448 cycles do not show.
+     - high
+     - Ingress frees the half of a rejected packet once it has taken the packet's last beat. The
+       marker answer keeps its place in the arrival order.
+     - bench run ``framing`` with two and then three wrong-length packets in a row, each followed
+       by a checked valid packet, and an assertion that a held staging half belongs to the packet
+       being received or to a queued or running horizon
+   * - 18
+     - The 330 nets at a channel mouth were counted with one lane write bus per bank. In the new map
+       every ``N`` and ``V`` bank takes outputs from both lanes of a knot (``V1`` takes ``v0`` and
+       ``v3`` from lane 0 and ``Ia35`` from lane 1, for example). With the lane select in the
+       wrapper next to the write queue, the pair ``V1`` and ``V2`` brings about 444 nets (two lane
+       buses, a builder or configuration bus and the read data of each macro). At 3.2 tracks per um
+       they fill 139 um of the 140 um mouth, where 80% allows 112 um or about 358 nets.
+     - medium
+     - The select between the two lanes of a knot and the write address sit with the lanes'
+       writeback registers, so each wrapper takes one lane bus and one builder or configuration
+       bus, as the count of 330 assumes. The floorplan section gives the count for each pair of the
+       new map.
+     - global-route overflow and congestion map at the channel mouths of the first placed run of
+       this organization
+   * - 19
+     - A results word holds one value and port B reads one word a cycle, so the 32 beats of 8 joints
+       and 8 knots need 64 reads. Egress can send at most one beat in two cycles, and its step takes
+       at least 66 cycles, not the 36 of the estimate. The horizon becomes about 7,509 cycles, which
+       still fits 8,448.
+     - low
+     - The estimate and the interface give one beat in two cycles.
+     - ``bench_horizon_cycles`` from run ``workload``, with a bench check of the spacing of output
+       beats
+   * - 20
+     - In round (34, 35) of ``Ia = IA_j - U W^T`` both outputs belong to ``V1`` and both have two
+       terms, so two words reach the ``V1`` queue at the same edge in every inward iteration that
+       computes ``Ia``. The queue then holds two entries, not the one the plan states, and has no
+       spare entry.
+     - low
+     - Move ``Ia35`` to ``V0`` at offset 3, within the stride of 4. No cycle of the listed program
+       then reads two ``V0`` elements, no queue holds more than one entry, and the cycle counts
+       stay the same. The model repeats its checks with the new map.
+     - model hazard check reporting the largest queue depth of each bank; RTL assertion on the
+       queue depth
+   * - 21
+     - A ``PIVOT`` reads at the edge of the next term. In the first inward iteration (``j`` =
+       ``JOINTS``) the top-left, bottom-right and top-right primitives do not issue, so the next
+       term after both pivots is the first term of ``W_(j-1)``. Read as written, both pivots land on
+       one edge and ``W`` reads ``RECIP`` in that cycle, against the 8 cycles between pivots and the
+       15 cycles before a ``RECIP`` read. With one joint this is the only iteration with pivots.
+     - low
+     - A ``PIVOT`` reads at the next sequencer cycle, a ``NOP`` cycle included, and the table of
+       instructions says so. Joint-pattern ``NOP`` entries of 8 and 15 cycles separate the pivots
+       and ``W`` in that iteration.
+     - RTL assertions on pivot spacing and on the distance from each pivot to its ``RECIP`` reads;
+       bench run ``single_joint``
+   * - 22
+     - The Newton iterate ``r`` is said to carry 22 fraction bits. The seed ``SEED[0] << 6`` =
+       8,323,584 stands for 1/1.0078 only with 23, and ``e = (m r) >> 23`` and the final shift by
+       ``15 - lz`` hold only with 23. Read with 22 bits, the seed stands for 1.98.
+     - low
+     - State 23 fraction bits and keep the integer formulas. Over every pivot from 128 to 0x7FFFFF
+       they stay within 2 LSB of the rounded quotient (worst +2 at ``D`` = 130, -1 at ``D`` = 154).
+     - model check of the reciprocal over every mantissa; bench run ``numeric``
+   * - 23
+     - An instruction issues when every joint that it names exists, but the plan does not say which
+       joints each primitive names. ``Ia = IA_j - U W^T`` names only joint ``j`` as listed, so it
+       would issue at joint 0, where its result feeds nothing. One joint and one knot would then need
+       at least 137 cycles from the first read to the last write by the listed terms and pipeline,
+       while the throughput table gives 126, so the model leaves it out. The same holds for ``pa``,
+       ``P``, ``G`` and ``H`` at joint 0.
+     - low
+     - The table of primitives gives the joints that each one names (``Ia``, ``P``, ``G``, ``H``
+       and ``pa`` also name ``j - 1``).
+     - model check of the ROM file against the listing; ``bench_horizon_cycles`` for one joint and
+       one knot

@@ -54,7 +54,7 @@ The pivot reciprocal ``R = 1/D`` in Q8.15:
 - Otherwise ``lz`` is the number of leading zeros of ``D`` in bits 22:0 (0 to 15) and
   ``m = D << lz`` has bit 22 set. The seed index is ``m[21:16]``, and the seed table holds
   ``SEED[i] = ((2^25 div (129 + 2i)) + 1) >> 1``, which is ``2^23/(64.5+i)`` rounded.
-- ``r = SEED[i] << 6`` (unsigned, 22 fraction bits). Two Newton steps follow, each
+- ``r = SEED[i] << 6`` (unsigned, 23 fraction bits). Two Newton steps follow, each
   ``e = (m * r) >> 23``, ``f = 2^23 - e``, ``r = (r * f) >> 22``, all unsigned and floored.
 - For ``lz = 15``, ``R = min(r, 0x7FFFFF)``; otherwise
   ``R = min((r + 2^(14-lz)) >> (15-lz), 0x7FFFFF)``.
@@ -295,8 +295,8 @@ Instructions
      - issues the primitive's rounds, one term a cycle on every lane
    * - ``PIVOT``
      - knot
-     - reads ``IA_(j-1)[2][2]`` for one knot into the reciprocal unit, at the edge of the next
-       term, without an issue cycle of its own
+     - reads ``IA_(j-1)[2][2]`` for one knot into the reciprocal unit at the next sequencer cycle,
+       a ``NOP`` cycle included, without an issue cycle of its own
    * - ``NOP``
      - cycles, role, alone, joint pattern
      - idles for the given cycles
@@ -383,6 +383,9 @@ negates it, and ``k`` runs upward.
 ``A``, ``Bm`` and ``C`` are the blocks of ``Ia`` (``A[k][c] = Ia[k][c]``, ``Bm[k][c] = Ia[k][3+c]``,
 ``C[k][c] = Ia[3+k][3+c]``), and a symmetric element is read from the upper triangle. The
 result of the ``qdd`` output goes to the results bank, both knots in turn.
+
+``Ia``, ``pa``, ``P``, ``G`` and ``H`` also name joint ``j - 1``, whose inertia they update, so
+they do not issue at joint 0, where their results would feed nothing.
 
 Pipeline
 ~~~~~~~~
@@ -567,7 +570,9 @@ Horizons
 ~~~~~~~~
 
 Ingress takes a free staging half at the first beat of a state packet and checks the length at
-every beat. A correct packet is queued for the builder and the sequencer. The sequencer starts a
+every beat. A correct packet is queued for the builder and the sequencer. Ingress frees the half
+of a rejected packet itself once it has taken the packet's last beat, since the builder never
+reads it; the marker answer keeps its place in the arrival order. The sequencer starts a
 horizon only when a result region is free; it takes regions alternately and marks the region done
 after the horizon's last write. Egress answers in arrival order: a correct packet's results once its
 region is done, a rejected packet's markers at once, a status beat for a configuration read. Egress
@@ -648,10 +653,11 @@ model estimates it as follows:
      - 84
    * - sweep, first read to last write
      - 7,100
-   * - egress, 4 cycles to the first beat, then 32 beats one a cycle
-     - 36
+   * - egress, 4 cycles to the first beat, then 32 beats one in two cycles (a results word holds
+       one value, and a beat carries two)
+     - 68
    * - total
-     - 7,479
+     - 7,511
 
 Each horizon then ends before the next one's packet is complete, so no horizon waits for the one
 before. The estimate rests on the model's timing of the builder and egress, which the RTL must meet
