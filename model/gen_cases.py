@@ -5,11 +5,12 @@ import numpy as np
 
 from arms import (
     GRAVITY, REGISTER_INFO, REGISTER_JOINTS, REGISTER_KNOTS, REGISTER_RESERVED, REGISTER_STATUS,
-    SPACE_REGISTER, TYPE_CONFIG_READ, TYPE_CONFIG_WRITE, TYPE_RESERVED, TYPE_STATE, config_data,
+    SPACE_BANK, SPACE_REGISTER, TYPE_CONFIG_READ, TYPE_CONFIG_WRITE, TYPE_RESERVED, TYPE_STATE, config_data,
     bank_write, config_image, random_states, register_write, rot_y, serial_arm, state_data, stationary_states,
 )
-from fdu_model import Device
-from fixed import ONE, to_fixed
+from fdu_model import Device, Sweep
+from fixed import ONE, to_fixed, to_unsigned
+from program import BANK_NUMBER, CLASS_BANKS, ONE as ONE_OPERAND, RECIP
 from layout import default_layout
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -42,6 +43,63 @@ def clear_status():
     return write_registers((REGISTER_STATUS, 0xF))
 
 
+# LANE TRACES
+
+class TracedSweep(Sweep):
+    """The sweep with every lane's operands and every pivot read recorded in issue order, as the
+    bench's lane checks see them. A value that the model does not know (never written since the
+    segment's reset) is recorded as unknown."""
+
+    def __init__(self):
+        super().__init__()
+        self.operands = []
+        self.pivots = []
+
+    def term_cycle(self, ops, accumulators, clipped, knots_enabled):
+        for position, op in enumerate(ops):
+            if op is None:
+                continue
+            for knot in (0, 1):
+                self.operands.append((2 * knot + position, self.operand(op.a, knot), self.operand(op.b, knot),
+                                      from_intermediates(op.a) and from_intermediates(op.b)))
+        return super().term_cycle(ops, accumulators, clipped, knots_enabled)
+
+    def pivot_value(self, location, knot, knot_index, joint, enabled):
+        value = super().pivot_value(location, knot, knot_index, joint, enabled)
+        self.pivots.append((knot, value))
+        return value
+
+
+class TracedDevice(Device):
+    def reset(self):
+        super().reset()
+        self.sweep = TracedSweep()
+
+
+def from_intermediates(operand):
+    return operand not in (ONE_OPERAND, RECIP) and operand[1] in CLASS_BANKS["V"]
+
+
+# Operand traces of the runs with small arms; each line is one term of one lane, so the 8 x 8 runs
+# would take megabytes.
+OPERAND_TRACES = ("numeric", "odd", "single_joint")
+
+
+def reciprocal_line(knot, value):
+    """Knot in bit 0 and a known value in bit 1 of the first digit, then the value."""
+    known = value is not None
+    return f"{knot | (known << 1):01X}{to_unsigned(value) if known else 0:06X}"
+
+
+def operand_line(lane, a, b, order_free):
+    """Flags (operand A known, operand B known, order free), lane, operand A, operand B. The
+    order is free when both operands come from intermediate banks, where the plan leaves it open."""
+    flags = (a is not None) | ((b is not None) << 1) | (order_free << 2)
+    a_value = to_unsigned(a) if a is not None else 0
+    b_value = to_unsigned(b) if b is not None else 0
+    return f"{flags:01X}{lane:01X}{a_value:06X}{b_value:06X}"
+
+
 # FILES
 
 def input_line(beat):
@@ -55,17 +113,21 @@ def output_line(beat):
 
 
 def segment_files(name, index, beats):
-    device = Device()
+    device = TracedDevice()
     answers = device.run(beats)
-    loads = [value for horizon in device.horizons for _, _, _, value in horizon[3]]
+    sweep = device.sweep
     inputs = [f"{len(beats):025X}"] + [input_line(beat) for beat in beats]
     outputs = [f"{len(answers):013X}"] + [output_line(beat) for beat in answers]
-    reciprocals = [f"{len(loads):06X}"] + [f"{value:06X}" for value in loads]
-    return {
+    reciprocals = [f"{len(sweep.pivots):07X}"] + [reciprocal_line(*pivot) for pivot in sweep.pivots]
+    files = {
         f"{name}_{index}_in.hex": "\n".join(inputs) + "\n",
         f"{name}_{index}_out.hex": "\n".join(outputs) + "\n",
         f"{name}_{index}_recip.hex": "\n".join(reciprocals) + "\n",
     }
+    if name in OPERAND_TRACES:
+        operands = [f"{len(sweep.operands):014X}"] + [operand_line(*operand) for operand in sweep.operands]
+        files[f"{name}_{index}_operands.hex"] = "\n".join(operands) + "\n"
+    return files
 
 
 # SCENARIOS
@@ -76,6 +138,25 @@ def workload():
     for horizon in range(4):
         beats += state(random_states(arm, 8, seed=1000 + horizon))
     return [beats]
+
+
+def ignored_writes():
+    """Writes that the interface ignores, each aimed where a decoder that aliased space 2 or 3, or a
+    bank from 10 to 15, onto a live target would change the next horizon: the base acceleration in
+    V0 and V1, the KNOTS register and an inertia word of the model store."""
+    garbage = to_fixed(100.0)
+    writes = []
+    for bank_name, element in (("V0", 0), ("V1", 1)):
+        bank, word = default_layout().location("a", element, 0, 0)
+        assert bank == bank_name
+        addresses = [(half << 8) | word for half in range(2)]
+        for number in range(len(BANK_NUMBER), 16):
+            writes += [config_data(SPACE_BANK, address, garbage, number) for address in addresses]
+        for space in (2, 3):
+            writes += [config_data(space, address, garbage, BANK_NUMBER[bank]) for address in addresses]
+    for space in (2, 3):
+        writes.append(config_data(space, REGISTER_KNOTS, 0))
+    return writes
 
 
 def config():
@@ -91,8 +172,9 @@ def config():
     for element, value in enumerate(tilted):
         bank, word = default_layout().location("a", element, 0, 0)
         changes += [bank_write(bank, word, half, value) for half in range(2)]
-    beats += packet(TYPE_CONFIG_WRITE, changes)
+    beats += packet(TYPE_CONFIG_WRITE, changes + ignored_writes())
     beats += read_register(REGISTER_KNOTS)
+    beats += packet(TYPE_CONFIG_READ, [config_data(SPACE_BANK, 0, 0, BANK_NUMBER["M"])])
     beats += state(random_states(arm, 2, seed=2001))
     beats += read_register(REGISTER_STATUS)
     beats += read_register(REGISTER_RESERVED)
@@ -122,13 +204,21 @@ def reset():
 
 def framing():
     arm = serial_arm(3, seed=5)
-    valid = [random_states(arm, 8, seed=5000 + index) for index in range(4)]
+    valid = [random_states(arm, 8, seed=5000 + index) for index in range(6)]
     data = state_data(random_states(arm, 9, seed=5010))
     beats = configure(arm, 8)
     beats += packet(TYPE_STATE, data[:23])
     beats += state(valid[0])
     beats += packet(TYPE_STATE, data[:26])
     beats += state(valid[1])
+    # Rejected packets in a row, which would hold both staging halves if ingress did not free them
+    beats += packet(TYPE_STATE, data[:23])
+    beats += packet(TYPE_STATE, data[:26])
+    beats += state(valid[4])
+    beats += packet(TYPE_STATE, data[:1])
+    beats += packet(TYPE_STATE, data[:25])
+    beats += packet(TYPE_STATE, data[:23])
+    beats += state(valid[5])
     beats += packet(TYPE_RESERVED, data[:3])
     beats += state(valid[2])
     beats += write_registers((REGISTER_KNOTS, 8))

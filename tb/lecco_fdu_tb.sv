@@ -17,7 +17,7 @@ module lecco_fdu_tb;
   // RUN BOUNDS
   localparam int IN_DEPTH = 16384;
   localparam int OUT_DEPTH = 8192;
-  localparam int HORIZON_ALLOWANCE = 40000;    // about twice an 8 x 8 horizon
+  localparam int HORIZON_ALLOWANCE = 2 * SERVO_CYCLES;
   localparam int TAIL_CYCLES = 500;
   localparam int ERRORS_MAX = 10;
 
@@ -72,6 +72,7 @@ module lecco_fdu_tb;
 
   // SCENARIO
   string test_name;
+  string cases_folder;
   real period_ns;
   int unsigned random_state;
   int segments;
@@ -168,6 +169,8 @@ module lecco_fdu_tb;
     end
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
+    cases_folder = "tests/cases";
+    void'($value$plusargs("cases=%s", cases_folder));
     segments = 1;
     gaps = 1'b0;
     paced = 1'b0;
@@ -260,8 +263,8 @@ module lecco_fdu_tb;
     int bound;
     bit packet_open;
 
-    in_file = $sformatf("tests/cases/%s_%0d_in.hex", test_name, number);
-    out_file = $sformatf("tests/cases/%s_%0d_out.hex", test_name, number);
+    in_file = $sformatf("%s/%s_%0d_in.hex", cases_folder, test_name, number);
+    out_file = $sformatf("%s/%s_%0d_out.hex", cases_folder, test_name, number);
     in_beats[0] = '1;
     out_beats[0] = '1;
     $readmemh(in_file, in_beats);
