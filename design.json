@@ -7,6 +7,7 @@
     "rtl/fdu_bank_sp.sv",
     "rtl/fdu_bank_tp.sv",
     "rtl/fdu_program_rom.sv",
+    "rtl/fdu_multiplier.sv",
     "rtl/fdu_mac_lane.sv",
     "rtl/fdu_recip.sv",
     "rtl/fdu_seq.sv",

@@ -101,18 +101,19 @@ proc snap_to_row { y } {
 }
 
 # WEST COLUMN
-# Staging next to ingress at the north edge, then the banks of lanes 0 and 1.
+# Staging next to ingress at the north edge, then the model store and the joint transforms, which
+# the transform builder writes, and the first inertia bank.
 place_column west {
   {u_stage0 u_stage1}
-  {u_bank_lx0 u_bank_la0}
-  {u_bank_lx1 u_bank_la1}
+  {u_bank_m u_bank_t0}
+  {u_bank_t1 u_bank_n0}
 }
 
 # EAST COLUMN
-# Results next to egress at the north edge, then the banks of lanes 2 and 3 and the second vector bank.
+# Results next to egress at the north edge, then the other inertia banks and the intermediates.
 place_column east {
-  {u_results u_bank_v0}
-  {u_bank_lx2 u_bank_la2}
-  {u_bank_lx3 u_bank_la3}
-  {u_bank_v1}
+  {u_results u_bank_n1}
+  {u_bank_n2 u_bank_v0}
+  {u_bank_v1 u_bank_v2}
+  {u_bank_v3}
 }

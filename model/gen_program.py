@@ -695,7 +695,7 @@ def rom_text(program):
     out.append("module fdu_program_rom (")
     out.append("  input  logic [5:0] pc,")
     out.append("  output logic [1:0] op,")
-    out.append("  output logic [4:0] primitive,")
+    out.append("  output logic [4:0] primitive_code,")
     out.append("  output logic [1:0] role,")
     out.append("  output logic       knot,")
     out.append("  output logic [4:0] wait_cycles,")
@@ -711,7 +711,7 @@ def rom_text(program):
     out.append("")
     out.append("  always_comb begin")
     out.append("    op = 2'd3;")
-    out.append("    primitive = 5'd0;")
+    out.append("    primitive_code = 5'd0;")
     out.append("    role = 2'd0;")
     out.append("    knot = 1'b0;")
     out.append("    wait_cycles = 5'd0;")
@@ -724,7 +724,7 @@ def rom_text(program):
         out.append(f"      6'd{pc}: begin")
         out.append(f"        op = 2'd{OPS[entry.op]};")
         if entry.op in ("DOT", "PIVOT"):
-            out.append(f"        primitive = 5'd{names[primitive_name(entry)]};")
+            out.append(f"        primitive_code = 5'd{names[primitive_name(entry)]};")
         if entry.op != "END":
             out.append(f"        role = 2'd{ROLES[entry.role]};")
         if entry.op == "PIVOT":

@@ -1,12 +1,14 @@
 // Two-port 256x32 bank with a write port, a read port and a read-data register at the macro pins.
-module fdu_bank_tp (
+module fdu_bank_tp #(
+  parameter bit WRITE_QUEUE = 1'b0     // port A takes two writes a cycle and queues the second
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
 
-  input  logic        a_req,
-  input  logic [7:0]  a_addr,
-  input  logic [23:0] a_wdata,
+  input  logic [1:0]  a_req,
+  input  logic [7:0]  a_addr [2],
+  input  logic [23:0] a_wdata [2],
 
   input  logic        b_req,
   input  logic [7:0]  b_addr,
@@ -23,11 +25,84 @@ module fdu_bank_tp (
   logic [7:0]  b_addr_q;
   logic        b_read_q;
   logic [31:0] b_dout;
+  logic        write;
+  logic [7:0]  write_addr;
+  logic [23:0] write_data;
+  logic        queue_active;
+
+  // PORT A QUEUE
+  // Writes leave in order, one an edge: queued entries first, then this cycle's two.
+  if (WRITE_QUEUE) begin : g_queue
+    logic [1:0]  valid_q;
+    logic [7:0]  addr_q [2];
+    logic [23:0] data_q [2];
+    logic [1:0]  valid_next;
+    logic [7:0]  addr_next [2];
+    logic [23:0] data_next [2];
+    logic [3:0]  pending;
+    logic [7:0]  pending_addr [4];
+    logic [23:0] pending_data [4];
+    logic        overflow;
+
+    assign pending = {a_req[1], a_req[0], valid_q[1], valid_q[0]};
+    assign pending_addr = '{addr_q[0], addr_q[1], a_addr[0], a_addr[1]};
+    assign pending_data = '{data_q[0], data_q[1], a_wdata[0], a_wdata[1]};
+
+    always_comb begin
+      logic [2:0] kept;
+      write = 1'b0;
+      write_addr = '0;
+      write_data = '0;
+      valid_next = '0;
+      addr_next = addr_q;
+      data_next = data_q;
+      kept = '0;
+      for (int index = 0; index < 4; index++) begin
+        if (pending[index]) begin
+          if (!write) begin
+            write = 1'b1;
+            write_addr = pending_addr[index];
+            write_data = pending_data[index];
+          end else begin
+            if (kept < 3'd2) begin
+              valid_next[kept[0]] = 1'b1;
+              addr_next[kept[0]] = pending_addr[index];
+              data_next[kept[0]] = pending_data[index];
+            end
+            kept = kept + 3'd1;
+          end
+        end
+      end
+      overflow = kept > 3'd2;
+    end
+
+    always_ff @(posedge write_clk) begin
+      if (rst) begin
+        valid_q <= '0;
+      end else begin
+        valid_q <= valid_next;
+      end
+    end
+
+    always_ff @(posedge write_clk) begin
+      addr_q <= addr_next;
+      data_q <= data_next;
+    end
+
+    assign queue_active = valid_q[0];
+
+    queue_bounded: assert property (@(posedge clk) disable iff (rst) !overflow);
+  end else begin : g_direct
+    assign write = a_req[0];
+    assign write_addr = a_addr[0];
+    assign write_data = a_wdata[0];
+    assign queue_active = 1'b0;
+  end
 
   // CLOCK GATES
   fdu_clock_gate u_write_gate (
     .clk     (clk),
-    .enable  (a_req | a_req_q | rst),
+    .enable  (write | a_req_q | queue_active | rst),
     .scan_en (scan_en),
     .gclk    (write_clk)
   );
@@ -51,13 +126,13 @@ module fdu_bank_tp (
     if (rst) begin
       a_req_q <= 1'b0;
     end else begin
-      a_req_q <= a_req;
+      a_req_q <= write;
     end
   end
 
   always_ff @(posedge write_clk) begin
-    a_addr_q <= a_addr;
-    a_wdata_q <= a_wdata;
+    a_addr_q <= write_addr;
+    a_wdata_q <= write_data;
   end
 
   // PORT B INPUT REGISTERS

@@ -1,5 +1,7 @@
 // Input stream decoder with staging writes, configuration access, registers and answer tickets.
-module fdu_ingress #(
+module fdu_ingress
+  import fdu_pkg::*;
+#(
   parameter int LANES = 4
 ) (
   input  logic               clk,
@@ -26,12 +28,8 @@ module fdu_ingress #(
   output logic               hz_valid,
   input  logic               hz_take,
 
-  output logic [LANES-1:0]   cfg_req_la,
-  output logic [LANES-1:0]   cfg_req_lx,
-  output logic [1:0]         cfg_req_v,
-  input  logic [LANES-1:0]   cfg_grant_la,
-  input  logic [LANES-1:0]   cfg_grant_lx,
-  input  logic [1:0]         cfg_grant_v,
+  output logic [CONFIG_BANKS-1:0] cfg_req,
+  input  logic [CONFIG_BANKS-1:0] cfg_grant,
   output logic [7:0]         cfg_addr,
   output logic [47:0]        cfg_wdata,
   output logic [1:0]         cfg_half,
@@ -57,9 +55,7 @@ module fdu_ingress #(
   localparam logic [1:0] TICKET_STATUS = 2'd2;
 
   localparam logic [3:0] SPACE_REGISTER = 4'd0;
-  localparam logic [3:0] SPACE_LA = 4'd1;
-  localparam logic [3:0] SPACE_LX = 4'd2;
-  localparam logic [3:0] SPACE_V = 4'd3;
+  localparam logic [3:0] SPACE_BANK = 4'd1;
 
   localparam int TICKET_DEPTH = 4;
   localparam int MAX_KNOTS = (LANES >= 4) ? 8 : 6;
@@ -299,67 +295,48 @@ module fdu_ingress #(
 
   // CONFIGURATION DECODE
   logic [3:0]  cfg_space;
-  logic [3:0]  cfg_lane;
+  logic [3:0]  cfg_bank;
   logic [9:0]  cfg_address;
   logic [23:0] cfg_value;
-  logic        lane_exists;
   logic        register_write;
   logic        memory_write;
 
   assign cfg_space = beat_data_q[95:92];
-  assign cfg_lane = beat_data_q[91:88];
+  assign cfg_bank = beat_data_q[91:88];
   assign cfg_address = beat_data_q[81:72];
   assign cfg_value = beat_data_q[23:0];
-  assign lane_exists = cfg_lane < LANE_COUNT;
   assign register_write = write_beat & (cfg_space == SPACE_REGISTER);
-  assign memory_write = write_beat & (cfg_space != SPACE_REGISTER);
+  assign memory_write = write_beat & (cfg_space == SPACE_BANK) & (cfg_bank < 4'(CONFIG_BANKS));
 
   // CONFIGURATION MEMORY WRITES
-  logic [LANES-1:0] cfg_req_la_q;
-  logic [LANES-1:0] cfg_req_lx_q;
-  logic [1:0]       cfg_req_v_q;
-  logic [LANES-1:0] lane_select;
-  logic             cfg_granted;
-  logic             cfg_busy;
-  logic [7:0]       cfg_addr_q;
-  logic [1:0]       cfg_half_q;
-  logic [23:0]      cfg_value_q;
+  // Word in address bits 7:0, half in bit 8. The write holds until its bank grants it.
+  logic [CONFIG_BANKS-1:0] cfg_req_q;
+  logic        cfg_busy;
+  logic [7:0]  cfg_addr_q;
+  logic [1:0]  cfg_half_q;
+  logic [23:0] cfg_value_q;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_select
-    assign lane_select[lane] = cfg_lane == 4'(lane);
-  end
-
-  assign cfg_granted = |{cfg_req_la_q & cfg_grant_la, cfg_req_lx_q & cfg_grant_lx, cfg_req_v_q & cfg_grant_v};
-  assign cfg_busy = |{cfg_req_la_q, cfg_req_lx_q, cfg_req_v_q};
+  assign cfg_busy = cfg_req_q != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_req_la_q <= '0;
-      cfg_req_lx_q <= '0;
-      cfg_req_v_q <= 2'b00;
+      cfg_req_q <= '0;
     end else if (memory_write) begin
-      cfg_req_la_q <= (cfg_space == SPACE_LA && lane_exists) ? lane_select : '0;
-      cfg_req_lx_q <= (cfg_space == SPACE_LX && lane_exists) ? lane_select : '0;
-      cfg_req_v_q <= (cfg_space == SPACE_V) ? {cfg_address[1], ~cfg_address[1]} : 2'b00;
-    end else if (cfg_granted) begin
-      cfg_req_la_q <= '0;
-      cfg_req_lx_q <= '0;
-      cfg_req_v_q <= 2'b00;
+      cfg_req_q <= CONFIG_BANKS'(1) << cfg_bank;
+    end else if ((cfg_req_q & cfg_grant) != '0) begin
+      cfg_req_q <= '0;
     end
   end
 
-  // Element address of the vector store: bank from bit 1, word from bits 9:2, half from bit 0.
   always_ff @(posedge clk) begin
     if (memory_write) begin
-      cfg_addr_q <= (cfg_space == SPACE_V) ? cfg_address[9:2] : cfg_address[7:0];
-      cfg_half_q <= ((cfg_space == SPACE_V) ? cfg_address[0] : cfg_address[8]) ? 2'b10 : 2'b01;
+      cfg_addr_q <= cfg_address[7:0];
+      cfg_half_q <= cfg_address[8] ? 2'b10 : 2'b01;
       cfg_value_q <= cfg_value;
     end
   end
 
-  assign cfg_req_la = cfg_req_la_q;
-  assign cfg_req_lx = cfg_req_lx_q;
-  assign cfg_req_v = cfg_req_v_q;
+  assign cfg_req = cfg_req_q;
   assign cfg_addr = cfg_addr_q;
   assign cfg_half = cfg_half_q;
   assign cfg_wdata = {cfg_value_q, cfg_value_q};

@@ -1,4 +1,4 @@
-// Pivot reciprocal by seed table and two Newton steps on one shared multiplier.
+// Pivot reciprocal by seed table and two Newton steps, broadcast to the lanes of the pivot's knot.
 module fdu_recip
   import fdu_pkg::*;
 (
@@ -7,10 +7,10 @@ module fdu_recip
   input  logic        scan_en,
 
   // PIVOT INPUT
-  input  logic        in_valid,
-  input  logic [23:0] in_value,
-  input  logic        in_knot,
-  input  logic        in_flag_enable,
+  input  logic        pivot_load,
+  input  logic [47:0] pivot_value,        // both knots' pivots, knot A in bits 23:0
+  input  logic        pivot_knot,
+  input  logic        pivot_flag_enable,
 
   // BROADCAST
   output logic        out_valid,
@@ -18,15 +18,6 @@ module fdu_recip
   output logic        out_knot,
   output logic        pivot_flag
 );
-
-  // Carry-save adder
-  function automatic logic [47:0] csa_sum(logic [47:0] x, logic [47:0] y, logic [47:0] z);
-    return x ^ y ^ z;
-  endfunction
-
-  function automatic logic [47:0] csa_carry(logic [47:0] x, logic [47:0] y, logic [47:0] z);
-    return ((x & y) | (x & z) | (y & z)) << 1;
-  endfunction
 
   // VALID PIPELINE
   // valid_q[n] is set in the cycle after edge n of a pivot
@@ -40,14 +31,14 @@ module fdu_recip
       valid_q <= '0;
       pivot_flag_q <= 1'b0;
     end else begin
-      valid_q <= {valid_q[14:2], in_valid};
+      valid_q <= {valid_q[14:2], pivot_load};
       pivot_flag_q <= valid_q[14] & back_clamp_q & back_enable_q;
     end
   end
 
   // The multiplier serves one pivot for eight cycles
   always_ff @(posedge clk) begin
-    if (!rst && in_valid) begin
+    if (!rst && pivot_load) begin
       assert (valid_q[8:2] == '0);
     end
   end
@@ -57,7 +48,7 @@ module fdu_recip
 
   fdu_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(in_valid | (|valid_q[14:2]) | rst),
+    .enable(pivot_load | (|valid_q[14:2]) | rst),
     .scan_en(scan_en),
     .gclk(gclk)
   );
@@ -68,10 +59,10 @@ module fdu_recip
   logic input_enable_q;
 
   always_ff @(posedge gclk) begin
-    if (in_valid) begin
-      input_value_q <= in_value;
-      input_knot_q <= in_knot;
-      input_enable_q <= in_flag_enable;
+    if (pivot_load) begin
+      input_value_q <= pivot_knot ? pivot_value[47:24] : pivot_value[23:0];
+      input_knot_q <= pivot_knot;
+      input_enable_q <= pivot_flag_enable;
     end
   end
 
@@ -144,16 +135,8 @@ module fdu_recip
   assign multiplier = add_multiplicand ? ~product_q[23:1] : mantissa_q;
 
   // MULTIPLY STAGE 1
-  // Radix-4 Booth rows of the multiplicand and the added multiplicand row,
-  // reduced by a carry-save tree. The top digit is never negative, because
-  // the multiplier is below 2^23.
-  logic [24:0] booth_bits;
-  logic [11:0] booth_negative;
-  logic [47:0] booth_rows [13];
-  logic [47:0] tree_level1 [9];
-  logic [47:0] tree_level2 [6];
-  logic [47:0] tree_level3 [4];
-  logic [47:0] tree_level4 [3];
+  // The added multiplicand row takes the place of the subtractor. The top Booth digit is never
+  // negative, because the multiplier is below 2^23.
   logic [47:0] tree_sum;
   logic [47:0] tree_carry;
   logic [22:0] low_sum;
@@ -162,45 +145,13 @@ module fdu_recip
   logic [21:0] partial_low_sum_q;
   logic [21:0] partial_low_carry_q;
 
-  assign booth_bits = {1'b0, multiplier, 1'b0};
-
-  always_comb begin
-    logic [47:0] magnitude;
-    logic one;
-    logic two;
-    for (int digit = 0; digit < 12; digit++) begin
-      one = booth_bits[2*digit+1] ^ booth_bits[2*digit];
-      two = (booth_bits[2*digit+2] & ~booth_bits[2*digit+1] & ~booth_bits[2*digit]) | (~booth_bits[2*digit+2] & booth_bits[2*digit+1] & booth_bits[2*digit]);
-      booth_negative[digit] = booth_bits[2*digit+2];
-      magnitude = ({48{one}} & 48'(multiplicand)) | ({48{two}} & (48'(multiplicand) << 1));
-      booth_rows[digit] = (magnitude ^ {48{booth_negative[digit]}}) << (2 * digit);
-      if (digit > 0) begin
-        booth_rows[digit][2*digit-2] = booth_negative[digit-1];
-      end
-    end
-    booth_rows[12] = add_multiplicand ? 48'(multiplicand) : '0;
-  end
-
-  always_comb begin
-    for (int group = 0; group < 4; group++) begin
-      tree_level1[2*group] = csa_sum(booth_rows[3*group], booth_rows[3*group+1], booth_rows[3*group+2]);
-      tree_level1[2*group+1] = csa_carry(booth_rows[3*group], booth_rows[3*group+1], booth_rows[3*group+2]);
-    end
-    tree_level1[8] = booth_rows[12];
-    for (int group = 0; group < 3; group++) begin
-      tree_level2[2*group] = csa_sum(tree_level1[3*group], tree_level1[3*group+1], tree_level1[3*group+2]);
-      tree_level2[2*group+1] = csa_carry(tree_level1[3*group], tree_level1[3*group+1], tree_level1[3*group+2]);
-    end
-    for (int group = 0; group < 2; group++) begin
-      tree_level3[2*group] = csa_sum(tree_level2[3*group], tree_level2[3*group+1], tree_level2[3*group+2]);
-      tree_level3[2*group+1] = csa_carry(tree_level2[3*group], tree_level2[3*group+1], tree_level2[3*group+2]);
-    end
-    tree_level4[0] = csa_sum(tree_level3[0], tree_level3[1], tree_level3[2]);
-    tree_level4[1] = csa_carry(tree_level3[0], tree_level3[1], tree_level3[2]);
-    tree_level4[2] = tree_level3[3];
-    tree_sum = csa_sum(tree_level4[0], tree_level4[1], tree_level4[2]);
-    tree_carry = csa_carry(tree_level4[0], tree_level4[1], tree_level4[2]);
-  end
+  fdu_multiplier u_multiplier (
+    .multiplicand (48'(multiplicand)),
+    .multiplier   ({1'b0, multiplier}),
+    .addend       (add_multiplicand ? 48'(multiplicand) : 48'd0),
+    .sum          (tree_sum),
+    .carry        (tree_carry)
+  );
 
   // Bits 21:0 of sum and carry are registered too, and their carry into bit 22 is formed in
   // stage 2, so that stage 1 ends at the carry-save tree.

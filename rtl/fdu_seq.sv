@@ -1,4 +1,4 @@
-// Sweep sequencer that walks the program over passes, joints and knot pairs and issues the lane terms.
+// Sweep sequencer that walks the program over passes and joints and issues the primitives' terms.
 module fdu_seq
   import fdu_pkg::*;
 #(
@@ -8,1049 +8,914 @@ module fdu_seq
   input  logic rst,
   input  logic scan_en,
 
-  input  logic hz_valid,
+  // HORIZONS
+  input  logic       hz_valid,
   input  logic [2:0] hz_joints_m1,
   input  logic [3:0] hz_knots_m1,
-  output logic hz_take,
-  output logic hz_region,
+  output logic       hz_take,
   input  logic [1:0] region_free,
   output logic [1:0] region_done,
 
-  input  logic build_done,
-  input  logic build_slot,
+  // SLOT READY BITS
+  input  logic       build_done,
+  input  logic       build_slot,
   input  logic [2:0] build_joint,
   output logic [7:0] slot_ready [2],
 
-  output logic [LANES-1:0] la_read,
-  output logic [7:0] la_read_addr [LANES],
-  output logic [LANES-1:0] lx_read,
-  output logic [7:0] lx_read_addr [LANES],
-  output logic [1:0] v_read,
-  output logic [7:0] v_read_addr [2],
-  output logic read_hold,
+  // BANK READS
+  output logic [SWEEP_BANKS-1:0] read_req,
+  output logic [7:0] read_addr [SWEEP_BANKS],
 
-  output logic [1:0] sel_a_la,
-  output logic [1:0] sel_a_lx,
-  output logic [LANES-1:0] sel_a_one,
-  output logic [4*LANES+3:0] sel_a_bcast,
-  output logic [4*LANES+3:0] sel_b_bcast,
-  output logic sel_b_one,
-
-  output logic op_valid,
-  output logic op_first,
-  output logic op_last,
-  output logic [LANES-1:0] op_active,
+  // OPERAND SELECTS AND LANE CONTROLS
+  output logic [SWEEP_BANKS-1:0] sel_a [LANES],
+  output logic [5:0] sel_b [LANES],
+  output logic [LANES-1:0] op_valid,
+  output logic [LANES-1:0] op_first,
+  output logic [LANES-1:0] op_last,
   output logic [LANES-1:0] op_negate,
-  output logic [LANES-1:0] op_a_local,
-  output logic [11:0] op_local_select [LANES],
-  output logic [1:0] op_recip_select [LANES],
-  output logic [2:0] op_k,
-  output logic op_knot,
-  output logic op_capt,
+  output logic [LANES-1:0] op_write,
+  output logic [3:0] op_bank [LANES],
+  output logic [7:0] op_word [LANES],
 
+  // PIVOT READ
   output logic recip_valid,
   output logic recip_knot,
   output logic recip_flag_enable,
-
-  output logic dest_la,
-  output logic [7:0] dest_la_addr,
-  output logic dest_la_half,
-  output logic [7:0] dest_v_addr [2],
-  output logic [3:0] dest_v_select [LANES],
-  output logic [1:0] dest_v_half [2],
-  output logic dest_res,
-  output logic [7:0] dest_res_addr,
-
-  input  logic [LANES-1:0] recip_loaded,
-  input  logic recip_load_knot
+  input  logic [LANES-1:0] recip_loaded
 );
 
-  localparam int BANKS = 2 * LANES + 2;
-  localparam int HALVES = 2 * BANKS;
-  localparam int BANK_BITS = $clog2(BANKS);
-  localparam int LANE_BITS = $clog2(LANES);
+  // Two lanes per knot: lanes 0 and 1 run knot A, lanes 2 and 3 knot B
+  localparam int POSITIONS = 2;
+  localparam int ENTRIES = 64;
   localparam int RECIP_LATENCY = 16;
-  localparam int LOCAL_ELEMENTS = 6;
 
-  // Covers the last term's write at edge 8 and the flush of every delay line
-  localparam logic [3:0] DRAIN_CYCLES = 4'd11;
+  // Covers the last results write of a horizon, which lands 12 edges after its term leaves
+  // the issue stage
+  localparam logic [4:0] DRAIN_CYCLES = 5'd16;
 
-  localparam logic [1:0] PASS_OUTWARD = 2'd0;
-  localparam logic [1:0] PASS_INWARD = 2'd1;
-  localparam logic [1:0] PASS_ACCEL = 2'd2;
+  // OPERAND REFERENCES
+  function automatic reference_t stored(logic [3:0] object, logic [2:0] row, logic [2:0] column,
+                                        logic [1:0] joint);
+    reference_t reference;
+    reference.kind = REF_STORED;
+    reference.object = object;
+    reference.row = row;
+    reference.column = column;
+    reference.joint = joint;
+    return reference;
+  endfunction
 
-  // ADDRESS FIELDS OF AN INSTRUCTION
-  localparam int FIELD_PRE_A = 0;
-  localparam int FIELD_PRE_B = 1;
-  localparam int FIELD_A = 2;
-  localparam int FIELD_B = 3;
-  localparam int FIELD_LA = 4;
-  localparam int FIELD_V = 5;
-  localparam int FIELDS = 6;
+  function automatic reference_t vector(logic [3:0] object, logic [2:0] row, logic [1:0] joint);
+    return stored(object, row, 3'd0, joint);
+  endfunction
 
+  function automatic reference_t special(logic [2:0] kind);
+    reference_t reference;
+    reference = '0;
+    reference.kind = kind;
+    return reference;
+  endfunction
+
+  // E in rows 0-2 and B in rows 3-5 of the transform
+  function automatic reference_t transform(logic [2:0] row, logic [2:0] column, logic [1:0] joint);
+    return stored(OBJECT_TRANSFORM, row, column, joint);
+  endfunction
+
+  // PRIMITIVES
+  // A primitive_code is a list of rounds. In a round each lane position computes one output from its
+  // own list of terms, and the round lasts as long as the longer list.
   typedef struct packed {
-    logic knot;
-    logic enable;
-    logic first;
-    logic last;
-    logic neg;
-    logic capt;
-    logic [2:0] k;
-    logic a_local;
-    logic cross_table;
-    logic b_recip;
-    logic a_la;
-    logic a_lx;
-    logic a_one;
-    logic a_unit;
-    logic [2:0] unit_row;
-    logic a_broadcast;
-    logic [BANK_BITS-1:0] a_bank;
-    logic a_half;
-    logic b_broadcast;
-    logic [BANK_BITS-1:0] b_bank;
-    logic b_half;
-    logic b_one;
-    logic [2:0] round;
-    logic [LANES-1:0] active;
-  } operand_control_t;
+    logic [2:0] count;                 // terms of this position in the round, zero when idle
+    logic negate;
+    reference_t a;
+    reference_t b;
+    reference_t out;
+  } term_t;
 
-  typedef struct packed {
-    logic la;
-    logic [7:0] la_addr;
-    logic la_half;
-    logic v;
-    logic [9:0] v_element;
-    logic res;
-    logic [7:0] res_addr;
-    logic [LANES-1:0] active;
-  } destination_t;
-
-  function automatic logic [9:0] a_slot_offset(a_source_t source);
-    case (source)
-      A_LROW_LA, A_MEL_LA: return {2'b00, LA_SLOT_OFFSET};
-      A_LROW_LX, A_MEL_LX: return {2'b00, LX_SLOT_OFFSET};
-      A_VEC: return V_SLOT_OFFSET;
-      default: return 10'd0;
+  function automatic logic [3:0] primitive_rounds(logic [4:0] primitive_code);
+    case (primitive_code)
+      PRIMITIVE_VELOCITY_PRODUCT: return 4'd2;
+      PRIMITIVE_JOINT_ACCELERATION: return 4'd1;
+      PRIMITIVE_TORQUE_TERM: return 4'd1;
+      PRIMITIVE_REDUCED_INERTIA: return 4'd8;
+      PRIMITIVE_P: return 4'd5;
+      PRIMITIVE_G: return 4'd5;
+      PRIMITIVE_UPDATE_TOP_RIGHT: return 4'd5;
+      default: return 4'd3;
     endcase
   endfunction
 
-  function automatic logic [9:0] b_slot_offset(b_source_t source);
-    case (source)
-      B_MEL_LA: return {2'b00, LA_SLOT_OFFSET};
-      B_MEL_LX: return {2'b00, LX_SLOT_OFFSET};
-      B_VEC: return V_SLOT_OFFSET;
-      default: return 10'd0;
+  // Joints that an instruction names, as existence bits of j+1, j and j-1
+  function automatic logic [2:0] primitive_needs(logic [4:0] primitive_code);
+    case (primitive_code)
+      PRIMITIVE_BIAS: return 3'b001;
+      PRIMITIVE_PIVOT: return 3'b001;
+      PRIMITIVE_PROJECTED: return 3'b001;
+      PRIMITIVE_UPDATE_BIAS: return 3'b110;
+      PRIMITIVE_REDUCED_INERTIA: return 3'b011;
+      PRIMITIVE_P: return 3'b011;
+      PRIMITIVE_G: return 3'b011;
+      PRIMITIVE_H: return 3'b011;
+      PRIMITIVE_UPDATE_TOP_LEFT: return 3'b011;
+      PRIMITIVE_UPDATE_BOTTOM_RIGHT: return 3'b011;
+      PRIMITIVE_UPDATE_TOP_RIGHT: return 3'b011;
+      PRIMITIVE_REDUCED_BIAS: return 3'b011;
+      default: return 3'b010;
     endcase
   endfunction
 
-  function automatic logic [9:0] joint_base(address_t address, logic [2:0] joint);
-    logic [9:0] joint_wide;
-    logic [9:0] stride_wide;
-    joint_wide = {7'd0, joint};
-    stride_wide = {6'd0, address.jstride};
-    return address.base + joint_wide * stride_wide;
-  endfunction
-
-  function automatic logic [LANE_BITS-1:0] row_bank(logic [2:0] row);
-    return LANE_BITS'(row % LANES);
-  endfunction
-
-  function automatic logic row_half(logic [2:0] row);
-    return {29'd0, row} >= LANES;
-  endfunction
-
-  typedef struct packed {
-    logic       used;
-    logic       negative;
-    logic [2:0] element;
-  } cross_entry_t;
-
-  // Cross-product tables: local element and sign for output o and term k
-  function automatic cross_entry_t cross_entry(logic table_select, logic [2:0] o, logic [2:0] k);
-    cross_entry_t entry;
-    entry = '0;
-    if (!table_select) begin
-      case (o)
-        3'd0: entry = '{1'b1, 1'b0, 3'd1};
-        3'd1: entry = '{1'b1, 1'b1, 3'd0};
-        3'd3: entry = '{1'b1, 1'b0, 3'd4};
-        3'd4: entry = '{1'b1, 1'b1, 3'd3};
-        default: entry = '0;
-      endcase
-    end else begin
-      case ({o, k})
-        6'o01: entry = '{1'b1, 1'b1, 3'd2};
-        6'o02: entry = '{1'b1, 1'b0, 3'd1};
-        6'o04: entry = '{1'b1, 1'b1, 3'd5};
-        6'o05: entry = '{1'b1, 1'b0, 3'd4};
-        6'o10: entry = '{1'b1, 1'b0, 3'd2};
-        6'o12: entry = '{1'b1, 1'b1, 3'd0};
-        6'o13: entry = '{1'b1, 1'b0, 3'd5};
-        6'o15: entry = '{1'b1, 1'b1, 3'd3};
-        6'o20: entry = '{1'b1, 1'b1, 3'd1};
-        6'o21: entry = '{1'b1, 1'b0, 3'd0};
-        6'o23: entry = '{1'b1, 1'b1, 3'd4};
-        6'o24: entry = '{1'b1, 1'b0, 3'd3};
-        6'o34: entry = '{1'b1, 1'b1, 3'd2};
-        6'o35: entry = '{1'b1, 1'b0, 3'd1};
-        6'o43: entry = '{1'b1, 1'b0, 3'd2};
-        6'o45: entry = '{1'b1, 1'b1, 3'd0};
-        6'o53: entry = '{1'b1, 1'b1, 3'd1};
-        6'o54: entry = '{1'b1, 1'b0, 3'd0};
-        default: entry = '0;
+  // Outputs of a 3x3 product: three row pairs, the column-2 pair of rows 0 and 1, then (2, 2).
+  // With row 2 first the order of rounds is 2, 4, 0, 1, 3.
+  function automatic logic [6:0] full_rows(logic [2:0] round, logic position, logic row_two_first);
+    logic [2:0] base;
+    base = round;
+    if (row_two_first) begin
+      case (round)
+        3'd0: base = 3'd2;
+        3'd1: base = 3'd4;
+        3'd2: base = 3'd0;
+        3'd3: base = 3'd1;
+        default: base = 3'd3;
       endcase
     end
-    return entry;
+    case (base)
+      3'd3: return {1'b1, {2'b00, position}, 3'd2};
+      3'd4: return {!position, 3'd2, 3'd2};
+      default: return {1'b1, base, {2'b00, position}};
+    endcase
+  endfunction
+
+  // Outputs of Ia = IA - U W^T, two a round
+  function automatic logic [5:0] reduced_element(logic [3:0] number);
+    case (number)
+      4'd0: return {3'd0, 3'd0};
+      4'd1: return {3'd1, 3'd1};
+      4'd2: return {3'd0, 3'd1};
+      4'd3: return {3'd0, 3'd3};
+      4'd4: return {3'd0, 3'd4};
+      4'd5: return {3'd0, 3'd5};
+      4'd6: return {3'd1, 3'd3};
+      4'd7: return {3'd1, 3'd4};
+      4'd8: return {3'd1, 3'd5};
+      4'd9: return {3'd3, 3'd3};
+      4'd10: return {3'd3, 3'd4};
+      4'd11: return {3'd3, 3'd5};
+      4'd12: return {3'd4, 3'd4};
+      4'd13: return {3'd4, 3'd5};
+      default: return {3'd5, 3'd5};
+    endcase
+  endfunction
+
+  function automatic logic [2:0] next_of_three(logic [2:0] index, logic [2:0] step);
+    logic [2:0] sum;
+    sum = index + step;
+    return (sum >= 3'd3) ? sum - 3'd3 : sum;
+  endfunction
+
+  // Term t of one lane position in one round of a primitive_code, with the order of terms of the
+  // specification. Transform and inertia elements take operand A, constants operand B.
+  function automatic term_t primitive_term(logic [4:0] primitive_code, logic [2:0] round, logic position,
+                                           logic [2:0] t);
+    term_t term;
+    logic [2:0] row;
+    logic [2:0] column;
+    logic [2:0] k;
+    logic [2:0] output_index;
+    logic [2:0] first;
+    logic [2:0] second;
+    logic [6:0] element;
+    logic [5:0] pair;
+    term = '0;
+    row = {2'b00, position};
+    column = '0;
+    k = '0;
+    case (primitive_code)
+
+      // v_j = X_j v_(j-1) + e2 qd_j, rounds (v0, v1), (v3, v4), (v2, v5)
+      PRIMITIVE_VELOCITY: begin
+        term.b = vector(OBJECT_VELOCITY, t, JOINT_PREVIOUS);
+        if (round == 3'd2) begin
+          row = 3'd2;
+        end
+        if (round == 3'd0) begin
+          term.count = 3'd3;
+          term.out = vector(OBJECT_VELOCITY, row, JOINT_SAME);
+          term.a = transform(row, t, JOINT_SAME);
+        end else if (round == 3'd2 && !position) begin
+          term.count = 3'd4;
+          term.out = vector(OBJECT_VELOCITY, 3'd2, JOINT_SAME);
+          if (t == 3'd3) begin
+            term.a = vector(OBJECT_RATE_TORQUE, 3'd0, JOINT_SAME);
+            term.b = special(REF_ONE);
+          end else begin
+            term.a = transform(3'd2, t, JOINT_SAME);
+          end
+        end else begin
+          term.count = 3'd6;
+          term.out = vector(OBJECT_VELOCITY, 3'd3 + row, JOINT_SAME);
+          term.a = (t < 3'd3) ? transform(3'd3 + row, t, JOINT_SAME) : transform(row, t - 3'd3, JOINT_SAME);
+        end
+      end
+
+      // a'_j = X_j a_(j-1) + c_j, rounds (a0, a1), (a3, a4), (a'2, a5)
+      PRIMITIVE_ACCELERATION: begin
+        if (round == 3'd2) begin
+          term.b = vector(OBJECT_ACCELERATION, t, JOINT_PREVIOUS);
+          if (!position) begin
+            term.count = 3'd3;
+            term.out = vector(OBJECT_ACCELERATION_Z, 3'd0, JOINT_SAME);
+            term.a = transform(3'd2, t, JOINT_SAME);
+          end else begin
+            term.count = 3'd6;
+            term.out = vector(OBJECT_ACCELERATION, 3'd5, JOINT_SAME);
+            term.a = (t < 3'd3) ? transform(3'd5, t, JOINT_SAME) : transform(3'd2, t - 3'd3, JOINT_SAME);
+          end
+        end else begin
+          output_index = (round == 3'd0) ? row : 3'd3 + row;
+          term.count = (round == 3'd0) ? 3'd4 : 3'd7;
+          term.out = vector(OBJECT_ACCELERATION, output_index, JOINT_SAME);
+          term.b = vector(OBJECT_ACCELERATION, t - 3'd1, JOINT_PREVIOUS);
+          if (t == 3'd0) begin
+            term.a = vector(OBJECT_VELOCITY_PRODUCT, output_index, JOINT_SAME);
+            term.b = special(REF_ONE);
+          end else if (t < 3'd4) begin
+            term.a = transform(output_index, t - 3'd1, JOINT_SAME);
+          end else begin
+            term.a = transform(row, t - 3'd4, JOINT_SAME);
+          end
+        end
+      end
+
+      // pA_(j-1) = crf(v_(j-1)) h, rounds (p0, p1), (p2, p3), (p4, p5). The two terms of p3 and
+      // p5 run in reverse order, so that no cycle reads two elements of one bank.
+      PRIMITIVE_BIAS: begin
+        output_index = {round[1:0], position};
+        term.out = vector(OBJECT_BIAS, output_index, JOINT_PREVIOUS);
+        if (output_index < 3'd3) begin
+          first = next_of_three(output_index, 3'd1);
+          second = next_of_three(output_index, 3'd2);
+          term.count = 3'd4;
+          term.negate = t[0];
+          if (t[1]) begin
+            first = first + 3'd3;
+            second = second + 3'd3;
+          end
+          term.a = vector(OBJECT_VELOCITY, t[0] ? second : first, JOINT_PREVIOUS);
+          term.b = vector(OBJECT_MOMENTUM, t[0] ? first : second, JOINT_PREVIOUS);
+        end else begin
+          k = output_index - 3'd3;
+          first = next_of_three(k, 3'd1);
+          second = next_of_three(k, 3'd2);
+          term.count = 3'd2;
+          term.negate = t[0] ^ (k != 3'd1);
+          if (term.negate) begin
+            term.a = vector(OBJECT_VELOCITY, second, JOINT_PREVIOUS);
+            term.b = vector(OBJECT_MOMENTUM, 3'd3 + first, JOINT_PREVIOUS);
+          end else begin
+            term.a = vector(OBJECT_VELOCITY, first, JOINT_PREVIOUS);
+            term.b = vector(OBJECT_MOMENTUM, 3'd3 + second, JOINT_PREVIOUS);
+          end
+        end
+      end
+
+      // c_j = qd (v1, -v0, 0, v4, -v3, 0), rounds (c0, c1), (c3, c4)
+      PRIMITIVE_VELOCITY_PRODUCT: begin
+        output_index = (round == 3'd0) ? row : 3'd3 + row;
+        term.count = 3'd1;
+        term.negate = position;
+        term.out = vector(OBJECT_VELOCITY_PRODUCT, output_index, JOINT_SAME);
+        term.a = vector(OBJECT_VELOCITY, position ? output_index - 3'd1 : output_index + 3'd1, JOINT_SAME);
+        term.b = vector(OBJECT_RATE_TORQUE, 3'd0, JOINT_SAME);
+      end
+
+      // h = I_j v_j from IA_j, rounds (h0, h1), (h3, h4), (h2, h5)
+      PRIMITIVE_MOMENTUM: begin
+        case (round)
+          3'd0: output_index = row;
+          3'd1: output_index = 3'd3 + row;
+          default: output_index = position ? 3'd5 : 3'd2;
+        endcase
+        term.count = 3'd6;
+        term.out = vector(OBJECT_MOMENTUM, output_index, JOINT_SAME);
+        term.a = stored(OBJECT_INERTIA, output_index, t, JOINT_SAME);
+        term.b = vector(OBJECT_VELOCITY, t, JOINT_SAME);
+      end
+
+      // a_j[2] = R u - W a'_j and qdd_j = a_j[2] - a'_j[2] in one round
+      PRIMITIVE_JOINT_ACCELERATION: begin
+        term.count = position ? 3'd7 : 3'd6;
+        term.out = position ? special(REF_RESULT) : vector(OBJECT_ACCELERATION, 3'd2, JOINT_SAME);
+        term.negate = t != 3'd0;
+        k = (t >= 3'd3) ? t : t - 3'd1;
+        if (t == 3'd0) begin
+          term.a = vector(OBJECT_TORQUE_TERM, 3'd0, JOINT_SAME);
+          term.b = special(REF_ONE);
+        end else if (t == 3'd6) begin
+          term.a = vector(OBJECT_ACCELERATION_Z, 3'd0, JOINT_SAME);
+          term.b = special(REF_ONE);
+        end else begin
+          term.a = vector(OBJECT_PROJECTED, k, JOINT_SAME);
+          term.b = vector(OBJECT_ACCELERATION, k, JOINT_SAME);
+        end
+      end
+
+      // Ia = IA_j - U W^T on rows and columns 0, 1, 3, 4 and 5
+      PRIMITIVE_REDUCED_INERTIA: begin
+        pair = reduced_element({round, position});
+        row = pair[5:3];
+        column = pair[2:0];
+        term.count = ({round, position} == 4'd15) ? 3'd0 : 3'd2;
+        term.out = stored(OBJECT_REDUCED_INERTIA, row, column, JOINT_SAME);
+        term.negate = t[0];
+        if (t == 3'd0) begin
+          term.a = stored(OBJECT_INERTIA, row, column, JOINT_SAME);
+          term.b = special(REF_ONE);
+        end else begin
+          term.a = stored(OBJECT_INERTIA, row, 3'd2, JOINT_SAME);
+          term.b = vector(OBJECT_PROJECTED, column, JOINT_SAME);
+        end
+      end
+
+      // pA_j += X_(j+1)^T pa_(j+1) with pa[2] = tau, rounds (pA0, pA1), (pA2, pA5), (pA3, pA4)
+      PRIMITIVE_UPDATE_BIAS: begin
+        if (round == 3'd1) begin
+          row = 3'd2;
+        end
+        if (round == 3'd2 || (round == 3'd1 && position)) begin
+          term.count = 3'd4;
+          term.out = vector(OBJECT_BIAS, 3'd3 + row, JOINT_SAME);
+          k = t - 3'd1;
+          if (t == 3'd0) begin
+            term.a = vector(OBJECT_BIAS, 3'd3 + row, JOINT_SAME);
+            term.b = special(REF_ONE);
+          end else begin
+            term.a = transform(k, row, JOINT_NEXT);
+            term.b = vector(OBJECT_REDUCED_BIAS, 3'd3 + k, JOINT_NEXT);
+          end
+        end else begin
+          term.count = 3'd7;
+          term.out = vector(OBJECT_BIAS, row, JOINT_SAME);
+          if (t == 3'd0) begin
+            term.a = vector(OBJECT_BIAS, row, JOINT_SAME);
+            term.b = special(REF_ONE);
+          end else if (t < 3'd4) begin
+            k = t - 3'd1;
+            term.a = transform(k, row, JOINT_NEXT);
+            term.b = (k == 3'd2) ? vector(OBJECT_RATE_TORQUE, 3'd1, JOINT_NEXT)
+                                 : vector(OBJECT_REDUCED_BIAS, k, JOINT_NEXT);
+          end else begin
+            k = t - 3'd4;
+            term.a = transform(3'd3 + k, row, JOINT_NEXT);
+            term.b = vector(OBJECT_REDUCED_BIAS, 3'd3 + k, JOINT_NEXT);
+          end
+        end
+      end
+
+      // P = C E_j, C the lower-right block of Ia
+      PRIMITIVE_P: begin
+        element = full_rows(round, position, 1'b0);
+        row = element[5:3];
+        column = element[2:0];
+        term.count = element[6] ? 3'd3 : 3'd0;
+        term.out = stored(OBJECT_P, row, column, JOINT_SAME);
+        term.a = transform(t, column, JOINT_SAME);
+        term.b = stored(OBJECT_REDUCED_INERTIA, 3'd3 + row, 3'd3 + t, JOINT_SAME);
+      end
+
+      // G = E_j^T Bm + B_j^T C, row 2 first
+      PRIMITIVE_G: begin
+        element = full_rows(round, position, 1'b1);
+        row = element[5:3];
+        column = element[2:0];
+        term.count = element[6] ? 3'd5 : 3'd0;
+        term.out = stored(OBJECT_G, row, column, JOINT_SAME);
+        if (t < 3'd2) begin
+          term.a = transform(t, row, JOINT_SAME);
+          term.b = stored(OBJECT_REDUCED_INERTIA, t, 3'd3 + column, JOINT_SAME);
+        end else begin
+          k = t - 3'd2;
+          term.a = transform(3'd3 + k, row, JOINT_SAME);
+          term.b = stored(OBJECT_REDUCED_INERTIA, 3'd3 + k, 3'd3 + column, JOINT_SAME);
+        end
+      end
+
+      // H = E_j^T A + B_j^T Bm^T, columns 0 and 1, rounds of rows 2, 0, 1
+      PRIMITIVE_H: begin
+        row = (round == 3'd0) ? 3'd2 : round - 3'd1;
+        column = {2'b00, position};
+        term.count = 3'd5;
+        term.out = stored(OBJECT_H, row, column, JOINT_SAME);
+        if (t < 3'd2) begin
+          term.a = transform(t, row, JOINT_SAME);
+          term.b = stored(OBJECT_REDUCED_INERTIA, t, column, JOINT_SAME);
+        end else begin
+          k = t - 3'd2;
+          term.a = transform(3'd3 + k, row, JOINT_SAME);
+          term.b = stored(OBJECT_REDUCED_INERTIA, column, 3'd3 + k, JOINT_SAME);
+        end
+      end
+
+      // R u_j = R tau_j - R pA_j[2]
+      PRIMITIVE_TORQUE_TERM: begin
+        term.count = position ? 3'd0 : 3'd2;
+        term.out = vector(OBJECT_TORQUE_TERM, 3'd0, JOINT_SAME);
+        term.negate = t[0];
+        term.a = t[0] ? vector(OBJECT_BIAS, 3'd2, JOINT_SAME) : vector(OBJECT_RATE_TORQUE, 3'd1, JOINT_SAME);
+        term.b = special(REF_RECIP);
+      end
+
+      // IA_(j-1) top left += H E_j + G B_j, rounds (02, 22), (00, 01), (11, 12)
+      PRIMITIVE_UPDATE_TOP_LEFT: begin
+        case ({round[1:0], position})
+          3'b000: {row, column} = {3'd0, 3'd2};
+          3'b001: {row, column} = {3'd2, 3'd2};
+          3'b010: {row, column} = {3'd0, 3'd0};
+          3'b011: {row, column} = {3'd0, 3'd1};
+          3'b100: {row, column} = {3'd1, 3'd1};
+          default: {row, column} = {3'd1, 3'd2};
+        endcase
+        term.count = 3'd6;
+        term.out = stored(OBJECT_INERTIA, row, column, JOINT_PREVIOUS);
+        if (t == 3'd0) begin
+          term.a = stored(OBJECT_INERTIA, row, column, JOINT_PREVIOUS);
+          term.b = special(REF_ONE);
+        end else if (t < 3'd3) begin
+          k = t - 3'd1;
+          term.a = transform(k, column, JOINT_SAME);
+          term.b = stored(OBJECT_H, row, k, JOINT_SAME);
+        end else begin
+          k = t - 3'd3;
+          term.a = transform(3'd3 + k, column, JOINT_SAME);
+          term.b = stored(OBJECT_G, row, k, JOINT_SAME);
+        end
+      end
+
+      // IA_(j-1) bottom right += E_j^T P, rounds (00, 01), (11, 12), (20, 22) of the block
+      PRIMITIVE_UPDATE_BOTTOM_RIGHT: begin
+        row = round;
+        case ({round[1:0], position})
+          3'b000: column = 3'd0;
+          3'b001: column = 3'd1;
+          3'b010: column = 3'd1;
+          3'b011: column = 3'd2;
+          3'b100: column = 3'd0;
+          default: column = 3'd2;
+        endcase
+        term.count = 3'd4;
+        term.out = stored(OBJECT_INERTIA, 3'd3 + row, 3'd3 + column, JOINT_PREVIOUS);
+        k = t - 3'd1;
+        if (t == 3'd0) begin
+          term.a = stored(OBJECT_INERTIA, 3'd3 + row, 3'd3 + column, JOINT_PREVIOUS);
+          term.b = special(REF_ONE);
+        end else begin
+          term.a = transform(k, row, JOINT_SAME);
+          term.b = stored(OBJECT_P, k, column, JOINT_SAME);
+        end
+      end
+
+      // IA_(j-1) top right += G E_j, row 2 first
+      PRIMITIVE_UPDATE_TOP_RIGHT: begin
+        element = full_rows(round, position, 1'b1);
+        row = element[5:3];
+        column = element[2:0];
+        term.count = element[6] ? 3'd4 : 3'd0;
+        term.out = stored(OBJECT_INERTIA, row, 3'd3 + column, JOINT_PREVIOUS);
+        k = t - 3'd1;
+        if (t == 3'd0) begin
+          term.a = stored(OBJECT_INERTIA, row, 3'd3 + column, JOINT_PREVIOUS);
+          term.b = special(REF_ONE);
+        end else begin
+          term.a = transform(k, column, JOINT_SAME);
+          term.b = stored(OBJECT_G, row, k, JOINT_SAME);
+        end
+      end
+
+      // W_(j-1) = R IA_(j-1) e2 on rows 0, 1, 3, 4 and 5
+      PRIMITIVE_PROJECTED: begin
+        row = (round == 3'd0) ? {2'b00, position} : ((round == 3'd1) ? 3'd3 + {2'b00, position} : 3'd5);
+        term.count = (round == 3'd2 && position) ? 3'd0 : 3'd1;
+        term.out = vector(OBJECT_PROJECTED, row, JOINT_PREVIOUS);
+        term.a = stored(OBJECT_INERTIA, row, 3'd2, JOINT_PREVIOUS);
+        term.b = special(REF_RECIP);
+      end
+
+      // pa = pA_j + Ia c_j + U R u_j on rows 0, 1, 3, 4 and 5
+      PRIMITIVE_REDUCED_BIAS: begin
+        row = (round == 3'd0) ? {2'b00, position} : ((round == 3'd1) ? 3'd3 + {2'b00, position} : 3'd5);
+        term.count = (round == 3'd2 && position) ? 3'd0 : 3'd6;
+        term.out = vector(OBJECT_REDUCED_BIAS, row, JOINT_SAME);
+        k = (t >= 3'd3) ? t : t - 3'd1;
+        if (t == 3'd0) begin
+          term.a = vector(OBJECT_BIAS, row, JOINT_SAME);
+          term.b = special(REF_ONE);
+        end else if (t == 3'd5) begin
+          term.a = stored(OBJECT_INERTIA, row, 3'd2, JOINT_SAME);
+          term.b = vector(OBJECT_TORQUE_TERM, 3'd0, JOINT_SAME);
+        end else begin
+          term.a = stored(OBJECT_REDUCED_INERTIA, row, k, JOINT_SAME);
+          term.b = vector(OBJECT_VELOCITY_PRODUCT, k, JOINT_SAME);
+        end
+      end
+
+      default: begin
+        term.count = 3'd0;
+      end
+    endcase
+    return term;
   endfunction
 
   // CLOCK GATE
   logic gated_clk;
   logic clock_enable;
 
-  // HORIZON CONTROL
-  typedef enum logic [1:0] {
-    HORIZON_IDLE,
-    HORIZON_RUN,
-    HORIZON_DRAIN
-  } horizon_state_t;
-
-  horizon_state_t horizon_state;
-  logic [3:0] drain_count;
-  logic next_region;
-  logic [2:0] joints_m1;
-  logic [3:0] knots_m1;
-  logic horizon_start;
-  logic horizon_issued;
-  logic issue_finished;
-
-  // PROGRAM WALK
-  instruction_t rom_instr;
-  logic [6:0] start_outward;
-  logic [6:0] start_inward;
-  logic [6:0] start_accel;
-  logic [3:0] program_lanes;
-
-  logic walk_busy;
-  logic [6:0] walk_pc;
-  logic [1:0] walk_pass;
-  logic [2:0] walk_joint;
-  logic [1:0] walk_pair;
-  logic walk_b_enable;
-  logic walk_first;
-  logic walk_last_joint;
-  logic pair_more;
-  logic [1:0] pair_following;
-  logic [6:0] pass_start;
-  logic entry_end;
-  logic entry_skip;
-  logic entry_load;
-  logic body_clear;
-
-  // NEXT INSTRUCTION
-  logic next_valid;
-  instruction_t next_instr;
-  logic [2:0] next_joint;
-  logic [1:0] next_pair;
-  logic next_b_enable;
-  logic next_wait_ready;
-  logic next_clear;
-  logic [2:0] next_clear_joint;
-  logic next_clear_b;
-  logic next_free;
-  logic next_take;
-  logic ready_ok;
-  logic release_busy;
-  address_t next_address [FIELDS];
-  logic [9:0] next_base [FIELDS];
-
-  // CURRENT INSTRUCTION
-  logic cur_valid;
-  instruction_t cur_instr;
-  logic [2:0] cur_joint;
-  logic [1:0] cur_pair;
-  logic cur_b_enable;
-  logic cur_knot;
-  logic cur_tail;
-  logic cur_clear;
-  logic [2:0] cur_clear_joint;
-  logic cur_clear_b;
-  logic [7:0] wait_count;
-  logic [3:0] column;
-  logic [2:0] round;
-  logic [3:0] term;
-  logic in_pre;
-  logic [3:0] nterm_m1;
-  logic [2:0] rounds_m1;
-  logic [3:0] ncol_m1;
-  logic [FIELDS-1:0] cur_slot_used;
-  logic [3:0] cur_cstep [FIELDS];
-  logic [9:0] cur_offset [FIELDS];
-  logic [9:0] base_addr [FIELDS];
-  logic [9:0] slot_base [FIELDS];
-  logic [9:0] column_addr [FIELDS];
-  logic [9:0] column_step [FIELDS];
-  logic [9:0] term_a;
-  logic [9:0] term_b;
-  logic [9:0] round_v;
-  logic [LANE_BITS-1:0] mel_a_bank;
-  logic mel_a_half;
-  logic [LANE_BITS-1:0] mel_b_bank;
-  logic mel_b_half;
-
-  logic term_last;
-  logic round_last;
-  logic column_last;
-  logic terms_done;
-  logic knot_last;
-  logic advance;
-  logic enter_tail;
-  logic knot_switch;
-  logic cur_finish;
-  logic clear_to_cur;
-  logic clear_direct;
-  logic clear_fire;
-  logic [2:0] clear_fire_joint;
-  logic clear_fire_b;
-
-  // TERM ISSUE
-  logic term_candidate;
-  logic recip_candidate;
-  logic term_issue;
-  logic recip_issue;
-  logic knot_enable;
-  a_source_t a_source;
-  b_source_t b_source;
-  logic [9:0] a_word;
-  logic [9:0] a_mel_word;
-  logic [LANE_BITS-1:0] a_mel_bank;
-  logic a_mel_half;
-  logic [2:0] a_row;
-  logic [9:0] b_word;
-  logic [9:0] b_mel_word;
-  logic [LANE_BITS-1:0] b_mel_bank;
-  logic b_mel_half;
-  logic [LANES-1:0] la_from_a;
-  logic [LANES-1:0] la_from_b;
-  logic [LANES-1:0] lx_from_a;
-  logic [LANES-1:0] lx_from_b;
-  logic [1:0] v_from_a;
-  logic [1:0] v_from_b;
-  logic [LANES-1:0] la_read_wanted;
-  logic [1:0] v_read_wanted;
-  logic [LANES-1:0] output_present;
-  logic [1:0] v_banks_written;
-  logic [LANES-1:0] la_write_line [9];
-  logic [1:0] v_write_line [9];
-  logic [7:0] la_addr_next [LANES];
-  logic [LANES-1:0] lx_read_wanted;
-  logic [7:0] lx_addr_next [LANES];
-  logic [7:0] v_addr_next [2];
-  operand_control_t control_next;
-  logic [LANES-1:0] lane_active;
-  destination_t destination_next;
-
-  // DELAY LINES
-  logic [2:0] term_line;
-  logic [2:0] recip_line;
-  operand_control_t control_line [3];
-  destination_t destination_line [8];
-  logic [1:0] clear_line;
-  logic [2:0] clear_joint_line [2];
-  logic [1:0] clear_b_line;
-  destination_t destination_last;
-  operand_control_t control_read;
-  logic [9:0] v_second_pair;
-  logic [9:0] v_lane_element [LANES];
-  logic pivot_knot;
-  logic [LANES-1:0] v_round_split;
-  logic [LANES-1:0] writeback_line [4];
-  logic [3:0] v_select_next [LANES];
-  logic [1:0] v_half_next [2];
-
   fdu_clock_gate u_clock_gate (
-    .clk(clk),
-    .enable(clock_enable),
-    .scan_en(scan_en),
-    .gclk(gated_clk)
+    .clk     (clk),
+    .enable  (clock_enable),
+    .scan_en (scan_en),
+    .gclk    (gated_clk)
   );
 
-  assign clock_enable = rst || horizon_state != HORIZON_IDLE || hz_valid || build_done || region_done != 2'b00;
+  // PROGRAM ENTRIES
+  // Every entry of the ROM is decoded at once, so that the walker finds the next entry that
+  // issues in one cycle however many it steps over.
+  logic [1:0] entry_op [ENTRIES];
+  logic [4:0] entry_primitive [ENTRIES];
+  logic [1:0] entry_role [ENTRIES];
+  logic       entry_knot [ENTRIES];
+  logic [4:0] entry_wait [ENTRIES];
+  logic       entry_alone [ENTRIES];
+  logic       entry_pattern_check [ENTRIES];
+  logic [2:0] entry_pattern [ENTRIES];
+  logic [5:0] start_forward;
+  logic [5:0] start_inward;
 
-  fdu_program_rom u_program (
-    .pc(walk_pc),
-    .instr(rom_instr),
-    .start_outward(start_outward),
-    .start_inward(start_inward),
-    .start_accel(start_accel),
-    .program_lanes(program_lanes)
-  );
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic [5:0] forward_unused;
+    logic [5:0] inward_unused;
 
-  // HORIZON CONTROL
-  assign horizon_start = horizon_state == HORIZON_IDLE && hz_valid && region_free[next_region];
-  assign issue_finished = !walk_busy && !next_valid && !cur_valid && !read_hold;
+    fdu_program_rom u_rom (
+      .pc            (6'(entry)),
+      .op            (entry_op[entry]),
+      .primitive_code     (entry_primitive[entry]),
+      .role          (entry_role[entry]),
+      .knot          (entry_knot[entry]),
+      .wait_cycles   (entry_wait[entry]),
+      .alone         (entry_alone[entry]),
+      .pattern_check (entry_pattern_check[entry]),
+      .pattern       (entry_pattern[entry]),
+      .start_forward (forward_unused),
+      .start_inward  (inward_unused)
+    );
+
+    if (entry == 0) begin : g_starts
+      assign start_forward = forward_unused;
+      assign start_inward = inward_unused;
+    end
+  end
+
+  // ISSUE ITEMS
+  localparam logic [1:0] ITEM_NOP = 2'd0;
+  localparam logic [1:0] ITEM_DOT = 2'd1;
+  localparam logic [1:0] ITEM_MARK = 2'd2;    // end of a horizon
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [4:0] primitive_code;
+    logic [4:0] wait_cycles;
+    logic [3:0] joint;
+    logic [1:0] pair;                // knot pair of the instruction's role
+    logic       knot_b;              // the pair's second knot exists
+    logic       region;
+    logic       pivot;               // a pivot read at the item's first cycle
+    logic       pivot_knot;
+    logic       pivot_enable;
+    logic       ready_wait;          // first item of a forward iteration with an outward pair
+    logic       ready_slot;
+    logic       release_slot_valid;  // last read of the previous pair's slot for this joint
+    logic       release_slot;
+  } item_t;
+
+  // HORIZON AND WALKER STATE
+  logic       walking_q;
+  logic       inward_q;
+  logic [2:0] pass_q;
+  logic [3:0] joint_q;
+  logic [5:0] scan_q;
+  logic       iteration_start_q;
+  logic       pivot_pending_q;
+  logic       pivot_knot_q;
+  logic       pivot_enable_q;
+  logic [3:0] joints_q;
+  logic [3:0] knots_q;
+  logic [2:0] pairs_q;
+  logic       region_q;
+  logic       next_region_q;
+  logic [1:0] region_busy_q;
+  logic       horizon_start;
+
+  logic [2:0] joint_bits;
+  logic       outward_exists;
+  logic       accel_exists;
+  logic [2:0] accel_pair;
+  logic [ENTRIES-1:0] candidate;
+  logic [5:0] found;
+  logic       found_any;
+  logic [1:0] found_op;
+  logic       walker_step;
+  logic       iteration_last;
+  logic       horizon_last;
+  logic       push;
+  item_t      push_item;
+  logic       fifo_space;
+
+  assign joint_bits = {
+    5'(joint_q) + 5'd1 < 5'(joints_q),
+    joint_q < joints_q,
+    joint_q != 4'd0 && joint_q <= joints_q
+  };
+  assign outward_exists = !inward_q && pass_q < pairs_q;
+  assign accel_exists = !inward_q && pass_q != 3'd0;
+  assign accel_pair = pass_q - 3'd1;
+
+  // ACTIVE ENTRIES
+  // An instruction issues when its role's knot pair exists and every joint it names exists. A
+  // NOP marked alone runs only in the first and last forward passes, and one with a joint pattern
+  // only where the existence of j-1, j and j+1 matches it.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic role_exists;
+      logic other_absent;
+      logic issues;
+      case (entry_role[entry])
+        ROLE_OUTWARD: begin
+          role_exists = outward_exists;
+          other_absent = !accel_exists;
+        end
+        ROLE_ACCEL: begin
+          role_exists = accel_exists;
+          other_absent = !outward_exists;
+        end
+        ROLE_INWARD: begin
+          role_exists = inward_q;
+          other_absent = 1'b0;
+        end
+        default: begin
+          role_exists = 1'b0;
+          other_absent = 1'b0;
+        end
+      endcase
+      if (entry_op[entry] == OP_NOP) begin
+        issues = role_exists && entry_wait[entry] != 5'd0 && (!entry_alone[entry] || other_absent)
+              && (!entry_pattern_check[entry] || entry_pattern[entry] == joint_bits);
+      end else begin
+        issues = role_exists && (primitive_needs(entry_primitive[entry]) & ~joint_bits) == 3'b000;
+      end
+      candidate[entry] = 6'(entry) >= scan_q && (entry_op[entry] == OP_END || issues);
+    end
+  end
+
+  always_comb begin
+    found = '0;
+    found_any = 1'b0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (candidate[entry]) begin
+        found = 6'(entry);
+        found_any = 1'b1;
+      end
+    end
+    found_op = entry_op[found];
+  end
+
+  // WALKER
+  // One step a cycle: an instruction that issues goes to the item queue, a PIVOT waits for the
+  // next item, and an END moves to the next iteration, pass or horizon.
+  assign iteration_last = inward_q ? joint_q == 4'd0 : joint_q == joints_q;
+  assign horizon_last = iteration_last && !inward_q && pass_q == pairs_q;
+  assign walker_step = walking_q && fifo_space;
+  assign horizon_start = !walking_q && hz_valid && region_free[next_region_q] && !region_busy_q[next_region_q];
+
+  always_comb begin
+    logic [2:0] role_pair;
+    push = 1'b0;
+    push_item = '0;
+    case (entry_role[found])
+      ROLE_ACCEL: role_pair = accel_pair;
+      default: role_pair = pass_q;
+    endcase
+    push_item.primitive_code = entry_primitive[found];
+    push_item.wait_cycles = entry_wait[found];
+    push_item.joint = joint_q;
+    push_item.pair = role_pair[1:0];
+    push_item.knot_b = {role_pair, 1'b1} < knots_q;
+    push_item.region = region_q;
+    push_item.pivot = pivot_pending_q;
+    push_item.pivot_knot = pivot_knot_q;
+    push_item.pivot_enable = pivot_enable_q;
+    push_item.ready_wait = iteration_start_q && outward_exists && joint_q < joints_q;
+    push_item.ready_slot = pass_q[0];
+    push_item.release_slot_valid = entry_op[found] == OP_DOT && entry_primitive[found] == PRIMITIVE_ACCELERATION;
+    push_item.release_slot = accel_pair[0];
+    if (walker_step && found_any) begin
+      if (found_op == OP_DOT || found_op == OP_NOP) begin
+        push = 1'b1;
+        push_item.kind = (found_op == OP_DOT) ? ITEM_DOT : ITEM_NOP;
+      end else if (found_op == OP_END && horizon_last) begin
+        push = 1'b1;
+        push_item.kind = ITEM_MARK;
+        push_item.pivot = 1'b0;
+        push_item.ready_wait = 1'b0;
+        push_item.release_slot_valid = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      horizon_state <= HORIZON_IDLE;
-      drain_count <= 4'd0;
-      next_region <= 1'b0;
+      walking_q <= 1'b0;
+      inward_q <= 1'b0;
+      pass_q <= 3'd0;
+      joint_q <= 4'd0;
+      scan_q <= 6'd0;
+      iteration_start_q <= 1'b0;
+      pivot_pending_q <= 1'b0;
+      pivot_knot_q <= 1'b0;
+      pivot_enable_q <= 1'b0;
+      joints_q <= 4'd0;
+      knots_q <= 4'd0;
+      pairs_q <= 3'd0;
+      region_q <= 1'b0;
+      next_region_q <= 1'b0;
       hz_take <= 1'b0;
-      hz_region <= 1'b0;
-      region_done <= 2'b00;
-      joints_m1 <= 3'd0;
-      knots_m1 <= 4'd0;
-      horizon_issued <= 1'b0;
     end else begin
       hz_take <= horizon_start;
-      region_done <= 2'b00;
-
-      if (next_take) begin
-        horizon_issued <= 1'b1;
+      if (horizon_start) begin
+        walking_q <= 1'b1;
+        inward_q <= 1'b0;
+        pass_q <= 3'd0;
+        joint_q <= 4'd0;
+        scan_q <= start_forward;
+        iteration_start_q <= 1'b1;
+        joints_q <= {1'b0, hz_joints_m1} + 4'd1;
+        knots_q <= hz_knots_m1 + 4'd1;
+        pairs_q <= {1'b0, hz_knots_m1[2:1]} + 3'd1;
+        region_q <= next_region_q;
+        next_region_q <= !next_region_q;
+      end else if (walker_step && found_any) begin
+        case (found_op)
+          OP_PIVOT: begin
+            pivot_pending_q <= 1'b1;
+            pivot_knot_q <= entry_knot[found];
+            pivot_enable_q <= !entry_knot[found] || {pass_q, 1'b1} < knots_q;
+            scan_q <= found + 6'd1;
+          end
+          OP_END: begin
+            iteration_start_q <= 1'b1;
+            if (horizon_last) begin
+              walking_q <= 1'b0;
+            end else if (!iteration_last) begin
+              joint_q <= inward_q ? joint_q - 4'd1 : joint_q + 4'd1;
+              scan_q <= inward_q ? start_inward : start_forward;
+            end else if (inward_q) begin
+              inward_q <= 1'b0;
+              pass_q <= pass_q + 3'd1;
+              joint_q <= 4'd0;
+              scan_q <= start_forward;
+            end else begin
+              inward_q <= 1'b1;
+              joint_q <= joints_q;
+              scan_q <= start_inward;
+            end
+          end
+          default: begin
+            iteration_start_q <= 1'b0;
+            pivot_pending_q <= 1'b0;
+            scan_q <= found + 6'd1;
+          end
+        endcase
       end
+    end
+  end
 
-      case (horizon_state)
-        HORIZON_IDLE: begin
-          if (horizon_start) begin
-            horizon_state <= HORIZON_RUN;
-            hz_region <= next_region;
-            next_region <= !next_region;
-            joints_m1 <= hz_joints_m1;
-            knots_m1 <= hz_knots_m1;
-            horizon_issued <= 1'b0;
-          end
-        end
-        HORIZON_RUN: begin
-          if (issue_finished) begin
-            horizon_state <= HORIZON_DRAIN;
-            drain_count <= DRAIN_CYCLES;
-          end
-        end
-        default: begin
-          drain_count <= drain_count - 4'd1;
-          if (drain_count == 4'd0) begin
-            horizon_state <= HORIZON_IDLE;
-            region_done[hz_region] <= 1'b1;
-          end
-        end
+  // ITEM QUEUE
+  logic [1:0] fifo_valid_q;
+  item_t      fifo_q [2];
+  logic       pop;
+  item_t      head;
+
+  assign head = fifo_q[0];
+  assign fifo_space = !fifo_valid_q[1] || pop;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      fifo_valid_q <= 2'b00;
+    end else begin
+      case ({push, pop})
+        2'b10: fifo_valid_q <= {fifo_valid_q[0], 1'b1};
+        2'b01: fifo_valid_q <= {1'b0, fifo_valid_q[1]};
+        default: fifo_valid_q <= fifo_valid_q;
       endcase
     end
   end
 
-  // PROGRAM WALK
-  // The walker runs ahead of the issue by one instruction. It steps over END and skipped entries
-  // one per cycle while the next instruction waits. A run of such entries after an instruction
-  // must therefore be shorter than that instruction's issue for both knots.
-  always_comb begin
-    if (walk_pass == PASS_INWARD) begin
-      walk_last_joint = walk_joint == 3'd0;
-    end else begin
-      walk_last_joint = walk_joint == joints_m1;
+  always_ff @(posedge gated_clk) begin
+    if (pop) begin
+      fifo_q[0] <= fifo_valid_q[1] ? fifo_q[1] : push_item;
+      fifo_q[1] <= push_item;
+    end else if (push) begin
+      if (fifo_valid_q[0]) begin
+        fifo_q[1] <= push_item;
+      end else begin
+        fifo_q[0] <= push_item;
+      end
     end
+  end
 
-    case (walk_pass)
-      PASS_OUTWARD: pass_start = start_outward;
-      PASS_INWARD: pass_start = start_inward;
-      default: pass_start = start_accel;
+  // ISSUE
+  // The issue stage runs one item at a time with no cycle between items, as the program's
+  // schedule assumes. A forward iteration with an outward pair starts only when the builder has
+  // flagged its joint ready for both knots, which is the only wait of the sweep.
+  logic       current_valid_q;
+  item_t      current_q;
+  logic [2:0] round_q;
+  logic [2:0] term_index_q;
+  logic [4:0] wait_q;
+  logic       first_cycle_q;
+  term_t      position_term [POSITIONS];
+  logic [2:0] round_cycles;
+  logic       round_done;
+  logic       item_done;
+  logic       head_ready;
+  logic       term_cycle;
+  logic       release_now;
+  logic       mark_now;
+
+  always_comb begin
+    for (int position = 0; position < POSITIONS; position++) begin
+      position_term[position] = primitive_term(current_q.primitive_code, round_q, position[0], term_index_q);
+    end
+    round_cycles = (position_term[0].count > position_term[1].count) ? position_term[0].count
+                                                                     : position_term[1].count;
+  end
+
+  assign round_done = term_index_q + 3'd1 >= round_cycles;
+  always_comb begin
+    case (current_q.kind)
+      ITEM_DOT: item_done = round_done && 4'(round_q) + 4'd1 == primitive_rounds(current_q.primitive_code);
+      ITEM_NOP: item_done = wait_q == 5'd1;
+      default: item_done = 1'b1;
     endcase
-
-    pair_following = walk_pair + 2'd1;
-    pair_more = {1'b0, walk_pair, 1'b1} < knots_m1;
-    next_free = !next_valid || next_take;
-    entry_end = walk_busy && rom_instr.op == OP_END;
-    entry_skip = walk_busy && !entry_end && ((rom_instr.skip_last && walk_last_joint && rom_instr.op != OP_NOP) || (rom_instr.op == OP_NOP && rom_instr.wait_cycles == 8'd0));
-    entry_load = walk_busy && !entry_end && !entry_skip && next_free;
-    body_clear = entry_end && walk_pass == PASS_ACCEL;
   end
+
+  assign head_ready = !head.ready_wait || slot_ready[head.ready_slot][head.joint[2:0]];
+  assign pop = fifo_valid_q[0] && (!current_valid_q || item_done) && head_ready;
+  assign term_cycle = current_valid_q && current_q.kind == ITEM_DOT;
+  assign release_now = current_valid_q && item_done && current_q.release_slot_valid;
+  assign mark_now = current_valid_q && current_q.kind == ITEM_MARK;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      walk_busy <= 1'b0;
-      walk_pc <= 7'd0;
-      walk_pass <= PASS_OUTWARD;
-      walk_joint <= 3'd0;
-      walk_pair <= 2'd0;
-      walk_b_enable <= 1'b0;
-      walk_first <= 1'b0;
-    end else if (horizon_start) begin
-      walk_busy <= 1'b1;
-      walk_pc <= start_outward;
-      walk_pass <= PASS_OUTWARD;
-      walk_joint <= 3'd0;
-      walk_pair <= 2'd0;
-      walk_b_enable <= hz_knots_m1 != 4'd0;
-      walk_first <= 1'b1;
-    end else if (entry_end) begin
-      walk_first <= 1'b1;
-      if (!walk_last_joint) begin
-        walk_pc <= pass_start;
-        if (walk_pass == PASS_INWARD) begin
-          walk_joint <= walk_joint - 3'd1;
-        end else begin
-          walk_joint <= walk_joint + 3'd1;
-        end
-      end else if (walk_pass == PASS_OUTWARD) begin
-        walk_pass <= PASS_INWARD;
-        walk_joint <= joints_m1;
-        walk_pc <= start_inward;
-      end else if (walk_pass == PASS_INWARD) begin
-        walk_pass <= PASS_ACCEL;
-        walk_joint <= 3'd0;
-        walk_pc <= start_accel;
-      end else if (pair_more) begin
-        walk_pass <= PASS_OUTWARD;
-        walk_joint <= 3'd0;
-        walk_pc <= start_outward;
-        walk_pair <= pair_following;
-        walk_b_enable <= {1'b0, pair_following, 1'b1} <= knots_m1;
+      current_valid_q <= 1'b0;
+      round_q <= 3'd0;
+      term_index_q <= 3'd0;
+      wait_q <= 5'd0;
+      first_cycle_q <= 1'b0;
+    end else if (pop) begin
+      current_valid_q <= 1'b1;
+      round_q <= 3'd0;
+      term_index_q <= 3'd0;
+      wait_q <= head.wait_cycles;
+      first_cycle_q <= 1'b1;
+    end else if (current_valid_q) begin
+      first_cycle_q <= 1'b0;
+      wait_q <= wait_q - 5'd1;
+      if (item_done) begin
+        current_valid_q <= 1'b0;
+      end else if (round_done) begin
+        round_q <= round_q + 3'd1;
+        term_index_q <= 3'd0;
       end else begin
-        walk_busy <= 1'b0;
-      end
-    end else if (entry_skip || entry_load) begin
-      walk_pc <= walk_pc + 7'd1;
-      if (entry_load) begin
-        walk_first <= 1'b0;
-      end
-    end
-  end
-
-  // NEXT INSTRUCTION
-  // A knot pair starts a joint of the outward-velocity pass only when both slots hold it. The
-  // ready bits are read only with no release in flight, because a release clears its bits two
-  // cycles after it fires, and with one joint the next pair's check falls in that window.
-  assign release_busy = (cur_valid && cur_clear) || clear_line != 2'b00;
-  assign ready_ok = !release_busy && slot_ready[0][next_joint] && (slot_ready[1][next_joint] || !next_b_enable);
-  assign next_take = next_valid && (!cur_valid || cur_finish) && (!next_wait_ready || ready_ok);
-
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      next_valid <= 1'b0;
-      next_clear <= 1'b0;
-    end else if (entry_load) begin
-      next_valid <= 1'b1;
-      next_clear <= 1'b0;
-    end else if (next_take) begin
-      next_valid <= 1'b0;
-      next_clear <= 1'b0;
-    end else if (body_clear && next_valid) begin
-      next_clear <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (entry_load) begin
-      next_instr <= rom_instr;
-      next_joint <= walk_joint;
-      next_pair <= walk_pair;
-      next_b_enable <= walk_b_enable;
-      next_wait_ready <= walk_first && walk_pass == PASS_OUTWARD;
-    end
-    if (body_clear) begin
-      next_clear_joint <= walk_joint;
-      next_clear_b <= walk_b_enable;
-    end
-  end
-
-  assign next_address[FIELD_PRE_A] = next_instr.pre_a_addr;
-  assign next_address[FIELD_PRE_B] = next_instr.pre_b_addr;
-  assign next_address[FIELD_A] = next_instr.a_addr;
-  assign next_address[FIELD_B] = next_instr.b_addr;
-  assign next_address[FIELD_LA] = next_instr.la_addr;
-  assign next_address[FIELD_V] = next_instr.v_addr;
-
-  always_comb begin
-    for (int field = 0; field < FIELDS; field++) begin
-      next_base[field] = joint_base(next_address[field], next_joint);
-    end
-  end
-
-  // POSITION IN THE CURRENT INSTRUCTION
-  assign cur_slot_used[FIELD_PRE_A] = cur_instr.pre_a_addr.slot;
-  assign cur_slot_used[FIELD_PRE_B] = cur_instr.pre_b_addr.slot;
-  assign cur_slot_used[FIELD_A] = cur_instr.a_addr.slot;
-  assign cur_slot_used[FIELD_B] = cur_instr.b_addr.slot;
-  assign cur_slot_used[FIELD_LA] = cur_instr.la_addr.slot;
-  assign cur_slot_used[FIELD_V] = cur_instr.v_addr.slot;
-
-  assign cur_cstep[FIELD_PRE_A] = cur_instr.pre_a_addr.cstep;
-  assign cur_cstep[FIELD_PRE_B] = cur_instr.pre_b_addr.cstep;
-  assign cur_cstep[FIELD_A] = cur_instr.a_addr.cstep;
-  assign cur_cstep[FIELD_B] = cur_instr.b_addr.cstep;
-  assign cur_cstep[FIELD_LA] = cur_instr.la_addr.cstep;
-  assign cur_cstep[FIELD_V] = cur_instr.v_addr.cstep;
-
-  assign cur_offset[FIELD_PRE_A] = a_slot_offset(cur_instr.pre_a);
-  assign cur_offset[FIELD_PRE_B] = b_slot_offset(cur_instr.pre_b);
-  assign cur_offset[FIELD_A] = a_slot_offset(cur_instr.a);
-  assign cur_offset[FIELD_B] = b_slot_offset(cur_instr.b);
-  assign cur_offset[FIELD_LA] = {2'b00, LA_SLOT_OFFSET};
-  assign cur_offset[FIELD_V] = V_SLOT_OFFSET;
-
-  always_comb begin
-    for (int field = 0; field < FIELDS; field++) begin
-      if (cur_slot_used[field]) begin
-        slot_base[field] = base_addr[field] + cur_offset[field];
-      end else begin
-        slot_base[field] = base_addr[field];
-      end
-      column_step[field] = column_addr[field] + {6'd0, cur_cstep[field]};
-    end
-
-    term_last = !in_pre && term == nterm_m1;
-    round_last = round == rounds_m1;
-    column_last = column == ncol_m1;
-
-    if (cur_instr.op == OP_DOT) begin
-      terms_done = term_last && round_last && column_last;
-    end else begin
-      terms_done = 1'b1;
-    end
-
-    if (cur_tail) begin
-      knot_last = wait_count == 8'd1;
-    end else begin
-      knot_last = terms_done && cur_instr.wait_cycles == 8'd0;
-    end
-
-    advance = cur_valid && !read_hold;
-    enter_tail = advance && !cur_tail && terms_done && cur_instr.wait_cycles != 8'd0;
-    knot_switch = advance && knot_last && !cur_knot;
-    cur_finish = advance && knot_last && cur_knot;
-  end
-
-  // READY-BIT RELEASE
-  // The walker passes the END of an outward-acceleration body while the body's last instruction
-  // is still in the next or the current register. The release waits until that instruction
-  // has issued its last term.
-  always_comb begin
-    clear_to_cur = body_clear && ((next_valid && next_take) || (!next_valid && cur_valid && !cur_finish));
-    clear_direct = body_clear && !next_valid && (!cur_valid || cur_finish);
-    clear_fire = (cur_finish && cur_clear) || clear_direct;
-
-    if (clear_direct) begin
-      clear_fire_joint = walk_joint;
-      clear_fire_b = walk_b_enable;
-    end else begin
-      clear_fire_joint = cur_clear_joint;
-      clear_fire_b = cur_clear_b;
-    end
-  end
-
-  // CURRENT INSTRUCTION
-  // A NOP idles wait_cycles once for the pair. DOT and RECIP idle wait_cycles after the terms
-  // of each knot, in the tail state.
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      cur_valid <= 1'b0;
-      cur_knot <= 1'b0;
-      cur_tail <= 1'b0;
-      cur_clear <= 1'b0;
-      in_pre <= 1'b0;
-      term <= 4'd0;
-      round <= 3'd0;
-      column <= 4'd0;
-      wait_count <= 8'd0;
-    end else if (next_take) begin
-      cur_valid <= 1'b1;
-      cur_knot <= next_instr.op == OP_NOP;
-      cur_tail <= next_instr.op == OP_NOP;
-      cur_clear <= next_clear || clear_to_cur;
-      in_pre <= next_instr.pre;
-      term <= 4'd0;
-      round <= 3'd0;
-      column <= 4'd0;
-      wait_count <= next_instr.wait_cycles;
-    end else if (knot_switch) begin
-      cur_knot <= 1'b1;
-      cur_tail <= 1'b0;
-      in_pre <= cur_instr.pre;
-      term <= 4'd0;
-      round <= 3'd0;
-      column <= 4'd0;
-      if (clear_to_cur) begin
-        cur_clear <= 1'b1;
-      end
-    end else if (cur_finish) begin
-      cur_valid <= 1'b0;
-      cur_tail <= 1'b0;
-      cur_clear <= 1'b0;
-    end else if (cur_valid) begin
-      if (clear_to_cur) begin
-        cur_clear <= 1'b1;
-      end
-
-      if (advance) begin
-        if (cur_tail) begin
-          wait_count <= wait_count - 8'd1;
-        end else if (enter_tail) begin
-          cur_tail <= 1'b1;
-          wait_count <= cur_instr.wait_cycles;
-        end else if (in_pre) begin
-          in_pre <= 1'b0;
-        end else if (!term_last) begin
-          term <= term + 4'd1;
-        end else begin
-          term <= 4'd0;
-          in_pre <= cur_instr.pre;
-          if (!round_last) begin
-            round <= round + 3'd1;
-          end else begin
-            round <= 3'd0;
-            column <= column + 4'd1;
-          end
-        end
-      end
-    end
-  end
-
-  // ADDRESS GENERATION
-  // Every address is base + slot offset + joint stride at the start of a knot, then advances
-  // by one add a cycle: kstep per main term, cstep per column, LANES elements per round.
-  always_ff @(posedge gated_clk) begin
-    if (next_take) begin
-      cur_instr <= next_instr;
-      cur_joint <= next_joint;
-      cur_pair <= next_pair;
-      cur_b_enable <= next_b_enable;
-      nterm_m1 <= next_instr.nterm - 4'd1;
-      rounds_m1 <= 3'(({28'd0, next_instr.nout} - 32'd1) / LANES);
-      ncol_m1 <= next_instr.ncol - 4'd1;
-      for (int field = 0; field < FIELDS; field++) begin
-        base_addr[field] <= next_base[field];
-        column_addr[field] <= next_base[field];
-      end
-      term_a <= next_base[FIELD_A];
-      term_b <= next_base[FIELD_B];
-      round_v <= next_base[FIELD_V];
-      mel_a_bank <= row_bank(next_instr.a_addr.row);
-      mel_a_half <= row_half(next_instr.a_addr.row);
-      mel_b_bank <= row_bank(next_instr.b_addr.row);
-      mel_b_half <= row_half(next_instr.b_addr.row);
-    end else if (knot_switch) begin
-      for (int field = 0; field < FIELDS; field++) begin
-        column_addr[field] <= slot_base[field];
-      end
-      term_a <= slot_base[FIELD_A];
-      term_b <= slot_base[FIELD_B];
-      round_v <= slot_base[FIELD_V];
-      mel_a_bank <= row_bank(cur_instr.a_addr.row);
-      mel_a_half <= row_half(cur_instr.a_addr.row);
-      mel_b_bank <= row_bank(cur_instr.b_addr.row);
-      mel_b_half <= row_half(cur_instr.b_addr.row);
-    end else if (term_issue && !in_pre) begin
-      if (!term_last) begin
-        term_a <= term_a + {9'd0, cur_instr.a_addr.kstep};
-        term_b <= term_b + {9'd0, cur_instr.b_addr.kstep};
-        if (mel_a_bank == LANE_BITS'(LANES - 1)) begin
-          mel_a_bank <= '0;
-          mel_a_half <= 1'b1;
-        end else begin
-          mel_a_bank <= mel_a_bank + 1'b1;
-        end
-        if (mel_b_bank == LANE_BITS'(LANES - 1)) begin
-          mel_b_bank <= '0;
-          mel_b_half <= 1'b1;
-        end else begin
-          mel_b_bank <= mel_b_bank + 1'b1;
-        end
-      end else begin
-        if (!round_last) begin
-          term_a <= column_addr[FIELD_A];
-          term_b <= column_addr[FIELD_B];
-          round_v <= round_v + 10'(LANES);
-        end else begin
-          for (int field = 0; field < FIELDS; field++) begin
-            column_addr[field] <= column_step[field];
-          end
-          term_a <= column_step[FIELD_A];
-          term_b <= column_step[FIELD_B];
-          round_v <= column_step[FIELD_V];
-        end
-        mel_a_bank <= row_bank(cur_instr.a_addr.row);
-        mel_a_half <= row_half(cur_instr.a_addr.row);
-        mel_b_bank <= row_bank(cur_instr.b_addr.row);
-        mel_b_half <= row_half(cur_instr.b_addr.row);
+        term_index_q <= term_index_q + 3'd1;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (next_take) begin
-      if (clear_to_cur) begin
-        cur_clear_joint <= walk_joint;
-        cur_clear_b <= walk_b_enable;
-      end else begin
-        cur_clear_joint <= next_clear_joint;
-        cur_clear_b <= next_clear_b;
-      end
-    end else if (clear_to_cur) begin
-      cur_clear_joint <= walk_joint;
-      cur_clear_b <= walk_b_enable;
+    if (pop) begin
+      current_q <= head;
     end
-  end
-
-  // TERM OPERANDS
-  // A RECIP instruction reads operand a only, as a term with k = 0 in column 0.
-  always_comb begin
-    term_candidate = cur_valid && !cur_tail && cur_instr.op == OP_DOT;
-    recip_candidate = cur_valid && !cur_tail && cur_instr.op == OP_RECIP;
-    knot_enable = !cur_knot || cur_b_enable;
-
-    if (in_pre) begin
-      a_source = cur_instr.pre_a;
-      a_word = column_addr[FIELD_PRE_A];
-      a_mel_word = column_addr[FIELD_PRE_A];
-      a_mel_bank = row_bank(cur_instr.pre_a_addr.row);
-      a_mel_half = row_half(cur_instr.pre_a_addr.row);
-      a_row = cur_instr.pre_a_addr.row;
-      b_source = cur_instr.pre_b;
-      b_word = column_addr[FIELD_PRE_B];
-      b_mel_word = column_addr[FIELD_PRE_B];
-      b_mel_bank = row_bank(cur_instr.pre_b_addr.row);
-      b_mel_half = row_half(cur_instr.pre_b_addr.row);
-    end else begin
-      a_source = cur_instr.a;
-      a_word = term_a;
-      a_mel_word = column_addr[FIELD_A];
-      a_mel_bank = mel_a_bank;
-      a_mel_half = mel_a_half;
-      a_row = cur_instr.a_addr.row;
-      b_source = cur_instr.b;
-      b_word = term_b;
-      b_mel_word = column_addr[FIELD_B];
-      b_mel_bank = mel_b_bank;
-      b_mel_half = mel_b_half;
-    end
-
-    if (!term_candidate && !recip_candidate) begin
-      a_source = A_ONE;
-    end
-    if (!term_candidate) begin
-      b_source = B_ONE;
-    end
-  end
-
-  // READ REQUESTS
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      la_from_a[lane] = a_source == A_LROW_LA || (a_source == A_MEL_LA && a_mel_bank == LANE_BITS'(lane));
-      la_from_b[lane] = b_source == B_MEL_LA && b_mel_bank == LANE_BITS'(lane);
-      la_read_wanted[lane] = la_from_a[lane] || la_from_b[lane];
-      if (a_source == A_LROW_LA) begin
-        la_addr_next[lane] = a_word[7:0];
-      end else if (la_from_a[lane]) begin
-        la_addr_next[lane] = a_mel_word[7:0];
-      end else begin
-        la_addr_next[lane] = b_mel_word[7:0];
-      end
-
-      lx_from_a[lane] = a_source == A_LROW_LX || (a_source == A_MEL_LX && a_mel_bank == LANE_BITS'(lane));
-      lx_from_b[lane] = b_source == B_MEL_LX && b_mel_bank == LANE_BITS'(lane);
-      lx_read_wanted[lane] = lx_from_a[lane] || lx_from_b[lane];
-      if (a_source == A_LROW_LX) begin
-        lx_addr_next[lane] = a_word[7:0];
-      end else if (lx_from_a[lane]) begin
-        lx_addr_next[lane] = a_mel_word[7:0];
-      end else begin
-        lx_addr_next[lane] = b_mel_word[7:0];
-      end
-    end
-
-    for (int bank = 0; bank < 2; bank++) begin
-      v_from_a[bank] = a_source == A_VEC && a_word[1] == bank[0];
-      v_from_b[bank] = b_source == B_VEC && b_word[1] == bank[0];
-      v_read_wanted[bank] = v_from_a[bank] || v_from_b[bank];
-      if (v_from_a[bank]) begin
-        v_addr_next[bank] = a_word[9:2];
-      end else begin
-        v_addr_next[bank] = b_word[9:2];
-      end
-    end
-  end
-
-  // READ HOLD
-  // A term waits in the request register while a lane write lands on a bank that it reads,
-  // because both need the single port at the same edge. The write left this register 8 cycles
-  // earlier. Everything behind the held term waits with it, and the lanes see a gap.
-  assign read_hold = (la_read & la_write_line[8]) != '0 || (v_read & v_write_line[8]) != 2'b00;
-  assign term_issue = term_candidate && !read_hold;
-  assign recip_issue = recip_candidate && !read_hold;
-
-  // REQUEST REGISTER
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      la_read <= '0;
-      lx_read <= '0;
-      v_read <= 2'b00;
-      term_line[0] <= 1'b0;
-      recip_line[0] <= 1'b0;
-      clear_line[0] <= 1'b0;
-      la_write_line[0] <= '0;
-      v_write_line[0] <= 2'b00;
-    end else if (!read_hold) begin
-      la_read <= la_read_wanted;
-      lx_read <= lx_read_wanted;
-      v_read <= v_read_wanted;
-      term_line[0] <= term_issue;
-      recip_line[0] <= recip_issue;
-      clear_line[0] <= clear_fire;
-      la_write_line[0] <= output_present & {LANES{term_issue && term_last && cur_instr.wla}};
-      v_write_line[0] <= v_banks_written & {2{term_issue && term_last && cur_instr.wv}};
-    end else if (clear_fire) begin
-      clear_line[0] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (!read_hold) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        la_read_addr[lane] <= la_addr_next[lane];
-        lx_read_addr[lane] <= lx_addr_next[lane];
-      end
-      v_read_addr[0] <= v_addr_next[0];
-      v_read_addr[1] <= v_addr_next[1];
-      control_line[0] <= control_next;
-      destination_line[0] <= destination_next;
-    end
-    if (clear_fire) begin
-      clear_joint_line[0] <= clear_fire_joint;
-      clear_b_line[0] <= clear_fire_b;
-    end
-  end
-
-  // TERM CONTROL
-  always_comb begin
-    control_next.knot = cur_knot;
-    control_next.enable = knot_enable;
-    control_next.first = cur_instr.pre ? in_pre : term == 4'd0;
-    control_next.last = term_last;
-    control_next.neg = cur_instr.neg && !in_pre;
-    control_next.capt = cur_instr.capt && !in_pre && knot_enable;
-    control_next.k = term[2:0];
-    control_next.a_local = a_source == A_LOCAL;
-    control_next.cross_table = a_row[0];
-    control_next.b_recip = b_source == B_RECIP;
-    control_next.a_la = a_source == A_LROW_LA;
-    control_next.a_lx = a_source == A_LROW_LX;
-    control_next.a_one = a_source == A_ONE;
-    control_next.a_unit = a_source == A_UNIT;
-    control_next.unit_row = a_row;
-    control_next.a_broadcast = a_source == A_VEC || a_source == A_MEL_LA || a_source == A_MEL_LX;
-    control_next.b_broadcast = b_source == B_VEC || b_source == B_MEL_LA || b_source == B_MEL_LX;
-    control_next.b_one = b_source == B_ONE;
-    control_next.round = round;
-
-    case (a_source)
-      A_MEL_LA: begin
-        control_next.a_bank = BANK_BITS'(a_mel_bank);
-        control_next.a_half = a_mel_half;
-      end
-      A_MEL_LX: begin
-        control_next.a_bank = BANK_BITS'(LANES) + BANK_BITS'(a_mel_bank);
-        control_next.a_half = a_mel_half;
-      end
-      default: begin
-        control_next.a_bank = BANK_BITS'(2 * LANES) + BANK_BITS'(a_word[1]);
-        control_next.a_half = a_word[0];
-      end
-    endcase
-
-    case (b_source)
-      B_MEL_LA: begin
-        control_next.b_bank = BANK_BITS'(b_mel_bank);
-        control_next.b_half = b_mel_half;
-      end
-      B_MEL_LX: begin
-        control_next.b_bank = BANK_BITS'(LANES) + BANK_BITS'(b_mel_bank);
-        control_next.b_half = b_mel_half;
-      end
-      default: begin
-        control_next.b_bank = BANK_BITS'(2 * LANES) + BANK_BITS'(b_word[1]);
-        control_next.b_half = b_word[0];
-      end
-    endcase
-
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [5:0] output_index;
-      output_index = 6'(round) * 6'(LANES) + 6'(lane);
-      lane_active[lane] = knot_enable && output_index < {2'b00, cur_instr.nout} && (cur_instr.wla || cur_instr.wv || (cur_instr.wres && output_index == 6'd0));
-    end
-    control_next.active = lane_active;
-  end
-
-  // WRITEBACK DESTINATION
-  always_comb begin
-    destination_next.la = cur_instr.wla;
-    destination_next.la_addr = column_addr[FIELD_LA][7:0];
-    destination_next.la_half = round[0];
-    destination_next.v = cur_instr.wv;
-    destination_next.v_element = round_v;
-    destination_next.res = cur_instr.wres;
-    destination_next.res_addr = {1'b0, hz_region, cur_pair, cur_knot, cur_joint};
-    destination_next.active = control_next.active;
-  end
-
-  // Banks written by the round, also for a disabled knot, so that the timing never depends on it
-  always_comb begin
-    v_banks_written = 2'b00;
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [5:0] output_index;
-      logic [9:0] element;
-      output_index = 6'(round) * 6'(LANES) + 6'(lane);
-      output_present[lane] = output_index < {2'b00, cur_instr.nout};
-      element = round_v + 10'(lane);
-      if (output_present[lane]) begin
-        v_banks_written[element[1]] = 1'b1;
-      end
-    end
-  end
-
-  // DELAY LINES
-  // A held term leaves a gap behind the request register; its data may repeat.
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      term_line[2:1] <= 2'b00;
-      recip_line[2:1] <= 2'b00;
-      clear_line[1] <= 1'b0;
-      for (int stage = 1; stage < 9; stage++) begin
-        la_write_line[stage] <= '0;
-        v_write_line[stage] <= 2'b00;
-      end
-    end else begin
-      term_line[2:1] <= {term_line[1], term_line[0] && !read_hold};
-      recip_line[2:1] <= {recip_line[1], recip_line[0] && !read_hold};
-      clear_line[1] <= clear_line[0] && !read_hold;
-      la_write_line[1] <= la_write_line[0] & {LANES{!read_hold}};
-      v_write_line[1] <= v_write_line[0] & {2{!read_hold}};
-      for (int stage = 2; stage < 9; stage++) begin
-        la_write_line[stage] <= la_write_line[stage-1];
-        v_write_line[stage] <= v_write_line[stage-1];
-      end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    control_line[1] <= control_line[0];
-    control_line[2] <= control_line[1];
-    for (int stage = 1; stage < 8; stage++) begin
-      destination_line[stage] <= destination_line[stage-1];
-    end
-    clear_joint_line[1] <= clear_joint_line[0];
-    clear_b_line[1] <= clear_b_line[0];
   end
 
   // SLOT READY BITS
-  // Released at the read edge of the last term of the outward-acceleration body.
+  // The acceleration of a joint is the last read of the previous pair's slot for that joint, so
+  // it releases the slot when it issues. The builder reads for at least four cycles before its
+  // first write, which lands after the last of those reads.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       slot_ready[0] <= 8'd0;
       slot_ready[1] <= 8'd0;
     end else begin
-      if (clear_line[1]) begin
-        slot_ready[0][clear_joint_line[1]] <= 1'b0;
-        if (clear_b_line[1]) begin
-          slot_ready[1][clear_joint_line[1]] <= 1'b0;
-        end
+      if (release_now) begin
+        slot_ready[current_q.release_slot][current_q.joint[2:0]] <= 1'b0;
       end
       if (build_done) begin
         slot_ready[build_slot][build_joint] <= 1'b1;
@@ -1058,172 +923,283 @@ module fdu_seq
     end
   end
 
-  // OPERAND SELECTS AND LANE CONTROLS
-  assign control_read = control_line[2];
+  // HORIZON END
+  // The region is done once the horizon's last results write has landed.
+  logic [4:0] drain_q;
+  logic       drain_region_q;
 
-  // Decoded one cycle ahead so that the crossbar sees one-hot registered selects.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      sel_a_la <= 2'b00;
-      sel_a_lx <= 2'b00;
-      sel_a_one <= '0;
-      sel_a_bcast <= '0;
-      sel_b_bcast <= '0;
-      sel_b_one <= 1'b0;
-      op_valid <= 1'b0;
-      op_first <= 1'b0;
-      op_last <= 1'b0;
-      op_active <= '0;
-      op_negate <= '0;
-      op_a_local <= '0;
-      op_k <= 3'd0;
-      op_knot <= 1'b0;
-      op_capt <= 1'b0;
-      recip_valid <= 1'b0;
-      recip_knot <= 1'b0;
-      recip_flag_enable <= 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        op_local_select[lane] <= '0;
-        op_recip_select[lane] <= 2'b00;
-      end
+      drain_q <= 5'd0;
+      drain_region_q <= 1'b0;
+      region_done <= 2'b00;
+      region_busy_q <= 2'b00;
     end else begin
-      sel_a_la[0] <= term_line[2] && control_read.a_la && !control_read.round[0];
-      sel_a_la[1] <= term_line[2] && control_read.a_la && control_read.round[0];
-      sel_a_lx[0] <= term_line[2] && control_read.a_lx && !control_read.round[0];
-      sel_a_lx[1] <= term_line[2] && control_read.a_lx && control_read.round[0];
-      sel_b_one <= term_line[2] && control_read.b_one;
-
-      for (int half = 0; half < HALVES; half++) begin
-        sel_a_bcast[half] <= (term_line[2] || recip_line[2]) && control_read.a_broadcast && {control_read.a_bank, control_read.a_half} == (BANK_BITS + 1)'(half);
-        sel_b_bcast[half] <= term_line[2] && control_read.b_broadcast && {control_read.b_bank, control_read.b_half} == (BANK_BITS + 1)'(half);
+      region_done <= 2'b00;
+      if (mark_now) begin
+        drain_q <= DRAIN_CYCLES;
+        drain_region_q <= current_q.region;
+      end else if (drain_q != 5'd0) begin
+        drain_q <= drain_q - 5'd1;
+        if (drain_q == 5'd1) begin
+          region_done[drain_region_q] <= 1'b1;
+        end
       end
+      if (horizon_start) begin
+        region_busy_q[next_region_q] <= 1'b1;
+      end
+      if (drain_q == 5'd1) begin
+        region_busy_q[drain_region_q] <= 1'b0;
+      end
+    end
+  end
 
-      // One register copy per lane keeps the local and reciprocal select fanout inside the lane
-      for (int lane = 0; lane < LANES; lane++) begin
-        logic [5:0] output_index;
-        cross_entry_t entry;
-        output_index = 6'(control_read.round) * 6'(LANES) + 6'(lane);
-        entry = cross_entry(control_read.cross_table, output_index[2:0], control_read.k);
-        sel_a_one[lane] <= term_line[2] && (control_read.a_one || (control_read.a_unit && output_index == {3'd0, control_read.unit_row}));
-        op_negate[lane] <= term_line[2] && (control_read.neg ^ (control_read.a_local && entry.negative));
-        op_a_local[lane] <= term_line[2] && control_read.a_local;
-        for (int knot = 0; knot < 2; knot++) begin
-          for (int element = 0; element < LOCAL_ELEMENTS; element++) begin
-            op_local_select[lane][LOCAL_ELEMENTS*knot+element] <= term_line[2] && control_read.a_local && entry.used && control_read.knot == 1'(knot) && entry.element == 3'(element);
+  // TERM STAGE
+  // Registered one edge before the addresses, three before the wrapper's input register.
+  logic       term_valid_q;
+  logic [POSITIONS-1:0] term_active_q;
+  logic [POSITIONS-1:0] term_first_q;
+  logic [POSITIONS-1:0] term_last_q;
+  logic [POSITIONS-1:0] term_negate_q;
+  reference_t term_a_q [POSITIONS];
+  reference_t term_b_q [POSITIONS];
+  reference_t term_out_q [POSITIONS];
+  logic [3:0] term_joint_q;
+  logic [1:0] term_pair_q;
+  logic       term_knot_b_q;
+  logic       term_region_q;
+  logic       term_pivot_q;
+  logic       term_pivot_knot_q;
+  logic       term_pivot_enable_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      term_valid_q <= 1'b0;
+      term_active_q <= '0;
+      term_pivot_q <= 1'b0;
+    end else begin
+      term_valid_q <= term_cycle;
+      for (int position = 0; position < POSITIONS; position++) begin
+        term_active_q[position] <= term_cycle && term_index_q < position_term[position].count;
+      end
+      term_pivot_q <= current_valid_q && first_cycle_q && current_q.pivot;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int position = 0; position < POSITIONS; position++) begin
+      term_first_q[position] <= term_index_q == 3'd0;
+      term_last_q[position] <= term_index_q + 3'd1 == position_term[position].count;
+      term_negate_q[position] <= position_term[position].negate;
+      term_a_q[position] <= position_term[position].a;
+      term_b_q[position] <= position_term[position].b;
+      term_out_q[position] <= position_term[position].out;
+    end
+    term_joint_q <= current_q.joint;
+    term_pair_q <= current_q.pair;
+    term_knot_b_q <= current_q.knot_b;
+    term_region_q <= current_q.region;
+    term_pivot_knot_q <= current_q.pivot_knot;
+    term_pivot_enable_q <= current_q.pivot_enable;
+  end
+
+  // ADDRESS STAGE
+  // Bank and word of every operand, the output and the pivot. No cycle of the program reads two
+  // elements of one bank, so each bank takes at most one word.
+  typedef struct packed {
+    logic [3:0] bank;
+    logic [7:0] word;
+  } access_t;
+
+  function automatic access_t locate(reference_t reference, logic [3:0] joint, logic slot);
+    access_t access;
+    location_t location;
+    location = element_location(reference.object, reference.row, reference.column);
+    access.bank = location.bank;
+    access.word = element_word(reference.object, location.offset, slot,
+                               element_index(reference.object, joint, reference.joint));
+    return access;
+  endfunction
+
+  access_t operand_a [POSITIONS];
+  access_t operand_b [POSITIONS];
+  access_t destination [POSITIONS];
+  access_t pivot_access;
+  logic [SWEEP_BANKS-1:0] read_next;
+  logic [7:0] read_addr_next [SWEEP_BANKS];
+  logic [SWEEP_BANKS-1:0] read_conflict;
+
+  always_comb begin
+    logic slot;
+    slot = term_pair_q[0];
+    for (int position = 0; position < POSITIONS; position++) begin
+      operand_a[position] = locate(term_a_q[position], term_joint_q, slot);
+      operand_b[position] = locate(term_b_q[position], term_joint_q, slot);
+      case (term_b_q[position].kind)
+        REF_ONE: operand_b[position].bank = SOURCE_ONE;
+        REF_RECIP: operand_b[position].bank = SOURCE_RECIP;
+        default: begin
+        end
+      endcase
+      destination[position] = locate(term_out_q[position], term_joint_q, slot);
+      if (term_out_q[position].kind == REF_RESULT) begin
+        destination[position].bank = BANK_RESULTS;
+        destination[position].word = {1'b0, term_region_q, term_pair_q, 1'b0, term_joint_q[2:0]};
+      end
+    end
+    pivot_access = locate(stored(OBJECT_INERTIA, 3'd2, 3'd2, JOINT_PREVIOUS), term_joint_q, slot);
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < SWEEP_BANKS; bank++) begin
+      logic [3:0] code;
+      logic [4:0] hits;
+      access_t candidates [5];
+      code = 4'(bank + 1);
+      candidates = '{operand_a[0], operand_b[0], operand_a[1], operand_b[1], pivot_access};
+      hits = {term_pivot_q,
+              term_active_q[1] && term_b_q[1].kind == REF_STORED,
+              term_active_q[1],
+              term_active_q[0] && term_b_q[0].kind == REF_STORED,
+              term_active_q[0]};
+      read_next[bank] = 1'b0;
+      read_addr_next[bank] = '0;
+      read_conflict[bank] = 1'b0;
+      for (int source = 0; source < 5; source++) begin
+        if (hits[source] && candidates[source].bank == code) begin
+          if (read_next[bank] && read_addr_next[bank] != candidates[source].word) begin
+            read_conflict[bank] = 1'b1;
           end
-          op_recip_select[lane][knot] <= term_line[2] && control_read.b_recip && control_read.knot == 1'(knot);
+          read_next[bank] = 1'b1;
+          read_addr_next[bank] = candidates[source].word;
         end
       end
-
-      op_active <= control_read.active & {LANES{term_line[2]}};
-      op_valid <= term_line[2];
-      op_first <= term_line[2] && control_read.first;
-      op_last <= term_line[2] && control_read.last;
-      op_k <= control_read.k;
-      op_knot <= control_read.knot;
-      op_capt <= term_line[2] && control_read.capt;
-      recip_valid <= recip_line[2];
-      recip_knot <= control_read.knot;
-      recip_flag_enable <= recip_line[2] && control_read.enable;
     end
   end
 
-  // WRITEBACK DESTINATION DECODE
-  // A round of V writes covers consecutive elements, at most two words in different banks.
-  assign destination_last = destination_line[7];
-  assign v_second_pair = {destination_last.v_element[9:1] + 9'd1, 1'b0};
+  // REQUEST STAGE
+  // The bank requests leave here, two edges before the macro samples them. The lane controls
+  // travel on to edge 1, where they meet the read data.
+  typedef struct packed {
+    logic       active;
+    logic       first;
+    logic       last;
+    logic       negate;
+    logic [3:0] a_bank;
+    logic [3:0] b_source;
+    logic [3:0] out_bank;
+    logic [7:0] out_word;
+  } control_t;
+
+  control_t control_next [POSITIONS];
+  control_t control_q [3][POSITIONS];
+  logic [2:0] valid_line_q;
+  logic [2:0] knot_b_line_q;
+  logic [2:0] pivot_line_q;
+  logic [2:0] pivot_knot_line_q;
+  logic [2:0] pivot_enable_line_q;
+
+  always_comb begin
+    for (int position = 0; position < POSITIONS; position++) begin
+      control_next[position].active = term_active_q[position];
+      control_next[position].first = term_first_q[position];
+      control_next[position].last = term_last_q[position];
+      control_next[position].negate = term_negate_q[position];
+      control_next[position].a_bank = operand_a[position].bank;
+      control_next[position].b_source = operand_b[position].bank;
+      control_next[position].out_bank = destination[position].bank;
+      control_next[position].out_word = destination[position].word;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      read_req <= '0;
+      valid_line_q <= 3'b000;
+      pivot_line_q <= 3'b000;
+    end else begin
+      read_req <= read_next;
+      valid_line_q <= {valid_line_q[1:0], term_valid_q};
+      pivot_line_q <= {pivot_line_q[1:0], term_pivot_q};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    read_addr <= read_addr_next;
+    control_q[0] <= control_next;
+    control_q[1] <= control_q[0];
+    control_q[2] <= control_q[1];
+    knot_b_line_q <= {knot_b_line_q[1:0], term_knot_b_q};
+    pivot_knot_line_q <= {pivot_knot_line_q[1:0], term_pivot_knot_q};
+    pivot_enable_line_q <= {pivot_enable_line_q[1:0], term_pivot_enable_q};
+  end
+
+  // OPERAND SELECTS AND LANE CONTROLS
+  // Registered at edge 1, one copy a lane, so that each select is a register next to its lane.
+  control_t lane_control [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      v_lane_element[lane] = destination_last.v_element + 10'(lane);
-      if (v_lane_element[lane][1] == destination_last.v_element[1]) begin
-        v_round_split[lane] = v_lane_element[lane][9:2] != destination_last.v_element[9:2];
-      end else begin
-        v_round_split[lane] = v_lane_element[lane][9:2] != v_second_pair[9:2];
-      end
+      lane_control[lane] = control_q[2][lane % POSITIONS];
+      lane_control[lane].active = control_q[2][lane % POSITIONS].active && valid_line_q[2];
     end
   end
 
-  // Lanes with a writeback at edge 6, as the lanes' wb_valid, so that the V write selects
-  // reach the crossbar as registers
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      for (int stage = 0; stage < 4; stage++) begin
-        writeback_line[stage] <= '0;
+      op_valid <= '0;
+      recip_valid <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        sel_a[lane] <= '0;
+        sel_b[lane] <= '0;
       end
     end else begin
-      writeback_line[0] <= op_active & {LANES{op_last}};
-      for (int stage = 1; stage < 4; stage++) begin
-        writeback_line[stage] <= writeback_line[stage-1];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int select = 0; select < 4; select++) begin
-        v_select_next[lane][select] = destination_last.v && writeback_line[3][lane] && v_lane_element[lane][1:0] == 2'(select);
-      end
-    end
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int half = 0; half < 2; half++) begin
-        v_half_next[bank][half] = 1'b0;
-        for (int lane = 0; lane < LANES; lane++) begin
-          v_half_next[bank][half] = v_half_next[bank][half] | v_select_next[lane][2*bank+half];
+      for (int lane = 0; lane < LANES; lane++) begin
+        op_valid[lane] <= lane_control[lane].active;
+        for (int bank = 0; bank < SWEEP_BANKS; bank++) begin
+          sel_a[lane][bank] <= lane_control[lane].active && lane_control[lane].a_bank == 4'(bank + 1);
         end
+        for (int vector_bank = 0; vector_bank < 4; vector_bank++) begin
+          sel_b[lane][vector_bank] <= lane_control[lane].active
+                                   && lane_control[lane].b_source == 4'(BANK_V0 + vector_bank);
+        end
+        sel_b[lane][4] <= lane_control[lane].active && lane_control[lane].b_source == SOURCE_ONE;
+        sel_b[lane][5] <= lane_control[lane].active && lane_control[lane].b_source == SOURCE_RECIP;
       end
+      recip_valid <= pivot_line_q[2];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    dest_la <= destination_last.la;
-    dest_la_addr <= destination_last.la_addr;
-    dest_la_half <= destination_last.la_half;
-    dest_res <= destination_last.res;
-    dest_res_addr <= destination_last.res_addr;
-    if (destination_last.v_element[1]) begin
-      dest_v_addr[1] <= destination_last.v_element[9:2];
-      dest_v_addr[0] <= v_second_pair[9:2];
-    end else begin
-      dest_v_addr[0] <= destination_last.v_element[9:2];
-      dest_v_addr[1] <= v_second_pair[9:2];
-    end
     for (int lane = 0; lane < LANES; lane++) begin
-      dest_v_select[lane] <= v_select_next[lane];
+      op_first[lane] <= lane_control[lane].first;
+      op_last[lane] <= lane_control[lane].last;
+      op_negate[lane] <= lane_control[lane].negate;
+      op_write[lane] <= (lane < POSITIONS) || knot_b_line_q[2];
+      op_bank[lane] <= lane_control[lane].out_bank;
+      op_word[lane] <= lane_control[lane].out_word;
     end
-    dest_v_half[0] <= v_half_next[0];
-    dest_v_half[1] <= v_half_next[1];
+    recip_knot <= pivot_knot_line_q[2];
+    recip_flag_enable <= pivot_enable_line_q[2];
   end
+
+  // CLOCK ENABLE
+  assign clock_enable = rst || walking_q || fifo_valid_q[0] || current_valid_q || term_valid_q || term_pivot_q
+                     || valid_line_q != 3'b000 || pivot_line_q != 3'b000 || op_valid != '0 || recip_valid
+                     || read_req != '0 || drain_q != 5'd0 || region_done != 2'b00 || hz_valid || hz_take
+                     || build_done;
 
   // ASSERTIONS
-  program_matches_lanes: assert property (@(posedge clk) disable iff (rst) program_lanes == 4'(LANES));
+  // No cycle of the program reads two words of one bank.
+  one_word_a_bank: assert property (@(posedge clk) disable iff (rst) read_conflict == '0);
 
-  dot_sizes_nonzero: assert property (@(posedge clk) disable iff (rst)
-    !(next_take && next_instr.op == OP_DOT) || (next_instr.ncol != 4'd0 && next_instr.nterm != 4'd0 && next_instr.nout != 4'd0));
-
-  // Only a ready-bit wait may leave the issue without a next instruction
-  no_walker_bubble: assert property (@(posedge clk) disable iff (rst)
-    !(horizon_state == HORIZON_RUN && horizon_issued && walk_busy && !cur_valid && !next_valid));
-
-  one_release_at_a_time: assert property (@(posedge clk) disable iff (rst) !(cur_finish && cur_clear && clear_direct));
-
-  la_single_read: assert property (@(posedge clk) disable iff (rst) (la_from_a & la_from_b) == '0);
-  lx_single_read: assert property (@(posedge clk) disable iff (rst) (lx_from_a & lx_from_b) == '0);
-  v_single_read: assert property (@(posedge clk) disable iff (rst) (v_from_a & v_from_b) == 2'b00);
-
-  lane_row_half_exists: assert property (@(posedge clk) disable iff (rst)
-    !(term_issue && (a_source == A_LROW_LA || a_source == A_LROW_LX || cur_instr.wla)) || round <= 3'd1);
-
-  v_round_two_words: assert property (@(posedge clk) disable iff (rst)
-    !destination_last.v || (v_round_split & destination_last.active) == '0);
-
-  // The reciprocal register of every lane is loaded exactly RECIP_LATENCY edges after the
-  // pivot read edge. recip_line[2] is registered at that edge and recip_loaded at the load edge.
-  assign pivot_knot = control_read.knot;
-
+  // Every lane of the pivot's knot loads its reciprocal register exactly RECIP_LATENCY edges after
+  // the macro samples the pivot's address, the edge that loads pivot_line_q[2]. recip_loaded is
+  // registered at the load edge.
   recip_load_on_time: assert property (@(posedge clk) disable iff (rst)
-    !$past(recip_line[2], RECIP_LATENCY) || (&recip_loaded && $past(recip_load_knot) == $past(pivot_knot, RECIP_LATENCY)));
+    !$past(pivot_line_q[2], RECIP_LATENCY)
+    || recip_loaded == ($past(pivot_knot_line_q[2], RECIP_LATENCY) ? 4'b1100 : 4'b0011));
   recip_load_expected: assert property (@(posedge clk) disable iff (rst)
-    recip_loaded == '0 || $past(recip_line[2], RECIP_LATENCY));
+    recip_loaded == '0 || $past(pivot_line_q[2], RECIP_LATENCY));
 
 endmodule

@@ -1,5 +1,7 @@
 // Articulated-body forward-dynamics unit: banks, lanes, sweep control and stream ports.
-module lecco_fdu #(
+module lecco_fdu
+  import fdu_pkg::*;
+#(
   parameter int LANES = 4
 ) (
   input  logic        clk,
@@ -20,10 +22,6 @@ module lecco_fdu #(
   output logic [47:0] out_data
 );
 
-  // The lane banks are instantiated by name for four lanes. With three lanes the fourth pair
-  // stays idle, since this bank organization supports three or four lanes only.
-  localparam int BANK_LANES = 4;
-
   // Chains are stitched by the flow
   assign scan_out = 8'd0;
 
@@ -38,9 +36,10 @@ module lecco_fdu #(
   logic             rst_xform_q;
   logic             rst_ingress_q;
   logic             rst_egress_q;
-  logic             rst_la_q;
-  logic             rst_lx_q;
-  logic             rst_v_q;
+  logic             rst_model_q;
+  logic             rst_transform_q;
+  logic             rst_inertia_q;
+  logic             rst_vector_q;
   logic             rst_stage_q;
   logic             rst_results_q;
 
@@ -59,147 +58,114 @@ module lecco_fdu #(
     rst_xform_q <= rst_root_q;
     rst_ingress_q <= rst_root_q;
     rst_egress_q <= rst_root_q;
-    rst_la_q <= rst_root_q;
-    rst_lx_q <= rst_root_q;
-    rst_v_q <= rst_root_q;
+    rst_model_q <= rst_root_q;
+    rst_transform_q <= rst_root_q;
+    rst_inertia_q <= rst_root_q;
+    rst_vector_q <= rst_root_q;
     rst_stage_q <= rst_root_q;
     rst_results_q <= rst_root_q;
   end
 
   // INTERCONNECT
-  logic [2:0]       joints_m1;
-  logic [3:0]       knots_m1;
+  logic [2:0]        joints_m1;
+  logic [3:0]        knots_m1;
 
-  logic             hz_start_valid;
-  logic             hz_half;
-  logic             hz_start_ready;
-  logic             hz_valid;
-  logic             hz_take;
-  logic [1:0]       region_free;
-  logic [1:0]       region_done;
+  logic              hz_start_valid;
+  logic              hz_half;
+  logic              hz_start_ready;
+  logic              hz_valid;
+  logic              hz_take;
+  logic [1:0]        region_free;
+  logic [1:0]        region_done;
 
-  logic             build_done;
-  logic             build_slot;
-  logic [2:0]       build_joint;
-  logic [7:0]       slot_ready [2];
+  logic              build_done;
+  logic              build_slot;
+  logic [2:0]        build_joint;
+  logic [7:0]        slot_ready [2];
 
-  logic [1:0]       stage_write;
-  logic [7:0]       stage_write_addr;
-  logic [23:0]      stage_wdata;
-  logic             stage_release;
-  logic             stage_release_half;
-  logic [1:0]       stage_read;
-  logic [7:0]       stage_read_addr;
-  logic [23:0]      stage_rdata [2];
+  logic [1:0]        stage_write;
+  logic [7:0]        stage_write_addr;
+  logic [23:0]       stage_wdata;
+  logic              stage_release;
+  logic              stage_release_half;
+  logic [1:0]        stage_read;
+  logic [7:0]        stage_read_addr;
+  logic [23:0]       stage_rdata [2];
 
-  logic             ticket_push;
-  logic [1:0]       ticket_kind;
-  logic [31:0]      ticket_status;
-  logic             answer_done;
-  logic             answer_state;
+  logic              ticket_push;
+  logic [1:0]        ticket_kind;
+  logic [31:0]       ticket_status;
+  logic              answer_done;
+  logic              answer_state;
 
-  logic             results_read;
-  logic [7:0]       results_read_addr;
-  logic [23:0]      results_rdata;
-  logic             results_write;
-  logic [7:0]       results_write_addr;
-  logic [23:0]      results_wdata;
+  logic              results_read;
+  logic [7:0]        results_read_addr;
+  logic [23:0]       results_rdata;
+  logic [1:0]        results_req;
+  logic [7:0]        results_addr [2];
+  logic [23:0]       results_wdata [2];
 
-  logic             sweep_sat_flag;
-  logic             xform_sat_flag;
-  logic             pivot_flag;
+  logic              sweep_sat_flag;
+  logic              xform_sat_flag;
+  logic              pivot_flag;
 
-  // Configuration path of ingress
-  logic [LANES-1:0] cfg_req_la;
-  logic [LANES-1:0] cfg_req_lx;
-  logic [1:0]       cfg_req_v;
-  logic [LANES-1:0] cfg_grant_la;
-  logic [LANES-1:0] cfg_grant_lx;
-  logic [1:0]       cfg_grant_v;
-  logic [7:0]       cfg_addr;
-  logic [47:0]      cfg_wdata;
-  logic [1:0]       cfg_half;
+  // Configuration and builder access to the single-port banks
+  logic [CONFIG_BANKS-1:0] cfg_req;
+  logic [CONFIG_BANKS-1:0] cfg_grant;
+  logic [7:0]        cfg_addr;
+  logic [47:0]       cfg_wdata;
+  logic [1:0]        cfg_half;
+  logic [CONFIG_BANKS-1:0] build_write_req;
+  logic [CONFIG_BANKS-1:0] build_write_grant;
+  logic [7:0]        build_write_addr;
+  logic [47:0]       build_write_data;
+  logic [1:0]        build_write_mask;
+  logic              model_req;
+  logic [7:0]        model_addr;
 
-  // Transform builder bank ports
-  logic [LANES-1:0] xform_lx_req;
-  logic [7:0]       xform_lx_addr;
-  logic [47:0]      xform_lx_wdata [LANES];
-  logic [LANES-1:0] xform_lx_grant;
-  logic [1:0]       xform_v_req;
-  logic             xform_v_we;
-  logic [7:0]       xform_v_addr;
-  logic [47:0]      xform_v_wdata;
-  logic [1:0]       xform_v_grant;
+  logic [CONFIG_BANKS-1:0] s_req;
+  logic [CONFIG_BANKS-1:0] s_we;
+  logic [7:0]        s_addr [CONFIG_BANKS];
+  logic [47:0]       s_wdata;
+  logic [1:0]        s_mask;
+  logic [CONFIG_BANKS-1:0] s_grant;
+  logic [47:0]       bank_rdata [CONFIG_BANKS];
 
-  // Sweep bank ports
-  logic [LANES-1:0] la_read;
-  logic [7:0]       la_read_addr [LANES];
-  logic [LANES-1:0] lx_read;
-  logic [7:0]       lx_read_addr [LANES];
-  logic [1:0]       v_read;
-  logic [7:0]       v_read_addr [2];
-  logic             read_hold;
-  logic [LANES-1:0] la_p_req;
-  logic [LANES-1:0] la_p_we;
-  logic [7:0]       la_p_addr [LANES];
-  logic [47:0]      la_p_wdata [LANES];
-  logic [1:0]       la_p_half [LANES];
-  logic [LANES-1:0] lx_p_req;
-  logic [LANES-1:0] lx_p_we;
-  logic [7:0]       lx_p_addr [LANES];
-  logic [47:0]      lx_p_wdata [LANES];
-  logic [1:0]       lx_p_half [LANES];
-  logic [1:0]       v_p_req;
-  logic [1:0]       v_p_we;
-  logic [7:0]       v_p_addr [2];
-  logic [47:0]      v_p_wdata [2];
-  logic [1:0]       v_p_half [2];
-  logic [47:0]      la_rdata [LANES];
-  logic [47:0]      lx_rdata [LANES];
-  logic [47:0]      v_rdata [2];
+  // Sweep reads and lane writes
+  logic [SWEEP_BANKS-1:0] read_req;
+  logic [7:0]        read_addr [SWEEP_BANKS];
+  logic [47:0]       sweep_rdata [SWEEP_BANKS];
+  logic [LANE_BANKS-1:0] lane_req;
+  logic [7:0]        lane_addr [LANE_BANKS];
+  logic [47:0]       lane_wdata [LANE_BANKS];
+  logic [1:0]        lane_mask [LANE_BANKS];
 
-  // Operand selects and lane controls
-  logic [1:0]         sel_a_la;
-  logic [1:0]         sel_a_lx;
-  logic [LANES-1:0]   sel_a_one;
-  logic [4*LANES+3:0] sel_a_bcast;
-  logic [4*LANES+3:0] sel_b_bcast;
-  logic               sel_b_one;
-  logic               op_valid;
-  logic               op_first;
-  logic               op_last;
-  logic [LANES-1:0]   op_active;
-  logic [LANES-1:0]   op_negate;
-  logic [LANES-1:0]   op_a_local;
-  logic [11:0]        op_local_select [LANES];
-  logic [1:0]         op_recip_select [LANES];
-  logic [2:0]         op_k;
-  logic               op_knot;
-  logic               op_capt;
-  logic [23:0]        op_a [LANES];
-  logic [23:0]        op_b;
+  // Lanes
+  logic [SWEEP_BANKS-1:0] sel_a [LANES];
+  logic [5:0]        sel_b [LANES];
+  logic [LANES-1:0]  op_valid;
+  logic [LANES-1:0]  op_first;
+  logic [LANES-1:0]  op_last;
+  logic [LANES-1:0]  op_negate;
+  logic [LANES-1:0]  op_write;
+  logic [3:0]        op_bank [LANES];
+  logic [7:0]        op_word [LANES];
+  logic [23:0]       op_a [LANES];
+  logic [23:0]       op_b [LANES];
+  logic [LANES-1:0]  wb_valid;
+  logic [23:0]       wb_value [LANES];
+  logic [LANES-1:0]  wb_sat;
+  logic [3:0]        wb_bank [LANES];
+  logic [7:0]        wb_word [LANES];
+  logic [23:0]       recip_reg [LANES];
+  logic [LANES-1:0]  recip_loaded;
 
-  logic               recip_valid;
-  logic               recip_knot;
-  logic               recip_flag_enable;
-  logic [23:0]        recip_value;
-  logic               recip_out_valid;
-  logic [23:0]        recip_out_value;
-  logic               recip_out_knot;
-
-  logic               dest_la;
-  logic [7:0]         dest_la_addr;
-  logic               dest_la_half;
-  logic [7:0]         dest_v_addr [2];
-  logic [3:0]         dest_v_select [LANES];
-  logic [1:0]         dest_v_half [2];
-  logic               dest_res;
-  logic [7:0]         dest_res_addr;
-
-  logic [LANES-1:0]   wb_valid;
-  logic [23:0]        wb_value [LANES];
-  logic [LANES-1:0]   wb_sat;
-  logic [LANES-1:0]   recip_loaded;
+  logic              recip_valid;
+  logic              recip_knot;
+  logic              recip_flag_enable;
+  logic              recip_out_valid;
+  logic [23:0]       recip_out_value;
+  logic              recip_out_knot;
 
   // INGRESS
   fdu_ingress #(.LANES(LANES)) u_ingress (
@@ -223,12 +189,8 @@ module lecco_fdu #(
     .hz_start_ready     (hz_start_ready),
     .hz_valid           (hz_valid),
     .hz_take            (hz_take),
-    .cfg_req_la         (cfg_req_la),
-    .cfg_req_lx         (cfg_req_lx),
-    .cfg_req_v          (cfg_req_v),
-    .cfg_grant_la       (cfg_grant_la),
-    .cfg_grant_lx       (cfg_grant_lx),
-    .cfg_grant_v        (cfg_grant_v),
+    .cfg_req            (cfg_req),
+    .cfg_grant          (cfg_grant),
     .cfg_addr           (cfg_addr),
     .cfg_wdata          (cfg_wdata),
     .cfg_half           (cfg_half),
@@ -243,13 +205,21 @@ module lecco_fdu #(
   );
 
   // STAGING
+  logic [7:0]  stage_write_addrs [2];
+  logic [23:0] stage_wdatas [2];
+
+  assign stage_write_addrs[0] = stage_write_addr;
+  assign stage_write_addrs[1] = 8'd0;
+  assign stage_wdatas[0] = stage_wdata;
+  assign stage_wdatas[1] = 24'd0;
+
   fdu_bank_tp u_stage0 (
     .clk     (clk),
     .rst     (rst_stage_q),
     .scan_en (scan_en),
-    .a_req   (stage_write[0]),
-    .a_addr  (stage_write_addr),
-    .a_wdata (stage_wdata),
+    .a_req   ({1'b0, stage_write[0]}),
+    .a_addr  (stage_write_addrs),
+    .a_wdata (stage_wdatas),
     .b_req   (stage_read[0]),
     .b_addr  (stage_read_addr),
     .b_rdata (stage_rdata[0])
@@ -259,16 +229,16 @@ module lecco_fdu #(
     .clk     (clk),
     .rst     (rst_stage_q),
     .scan_en (scan_en),
-    .a_req   (stage_write[1]),
-    .a_addr  (stage_write_addr),
-    .a_wdata (stage_wdata),
+    .a_req   ({1'b0, stage_write[1]}),
+    .a_addr  (stage_write_addrs),
+    .a_wdata (stage_wdatas),
     .b_req   (stage_read[1]),
     .b_addr  (stage_read_addr),
     .b_rdata (stage_rdata[1])
   );
 
   // TRANSFORM BUILDER
-  fdu_xform #(.LANES(LANES)) u_xform (
+  fdu_xform u_xform (
     .clk                (clk),
     .rst                (rst_xform_q),
     .scan_en            (scan_en),
@@ -282,16 +252,14 @@ module lecco_fdu #(
     .stage_req          (stage_read),
     .stage_addr         (stage_read_addr),
     .stage_rdata        (stage_rdata),
-    .lx_req             (xform_lx_req),
-    .lx_addr            (xform_lx_addr),
-    .lx_wdata           (xform_lx_wdata),
-    .lx_grant           (xform_lx_grant),
-    .v_req              (xform_v_req),
-    .v_we               (xform_v_we),
-    .v_addr             (xform_v_addr),
-    .v_wdata            (xform_v_wdata),
-    .v_grant            (xform_v_grant),
-    .v_rdata            (v_rdata),
+    .model_req          (model_req),
+    .model_addr         (model_addr),
+    .model_rdata        (bank_rdata[BANK_M]),
+    .write_req          (build_write_req),
+    .write_addr         (build_write_addr),
+    .write_data         (build_write_data),
+    .write_mask         (build_write_mask),
+    .write_grant        (build_write_grant),
     .slot_ready         (slot_ready),
     .build_done         (build_done),
     .build_slot         (build_slot),
@@ -308,425 +276,327 @@ module lecco_fdu #(
     .hz_joints_m1      (joints_m1),
     .hz_knots_m1       (knots_m1),
     .hz_take           (hz_take),
-    .hz_region         (),
     .region_free       (region_free),
     .region_done       (region_done),
     .build_done        (build_done),
     .build_slot        (build_slot),
     .build_joint       (build_joint),
     .slot_ready        (slot_ready),
-    .la_read           (la_read),
-    .la_read_addr      (la_read_addr),
-    .lx_read           (lx_read),
-    .lx_read_addr      (lx_read_addr),
-    .v_read            (v_read),
-    .v_read_addr       (v_read_addr),
-    .read_hold         (read_hold),
-    .sel_a_la          (sel_a_la),
-    .sel_a_lx          (sel_a_lx),
-    .sel_a_one         (sel_a_one),
-    .sel_a_bcast       (sel_a_bcast),
-    .sel_b_bcast       (sel_b_bcast),
-    .sel_b_one         (sel_b_one),
+    .read_req          (read_req),
+    .read_addr         (read_addr),
+    .sel_a             (sel_a),
+    .sel_b             (sel_b),
     .op_valid          (op_valid),
     .op_first          (op_first),
     .op_last           (op_last),
-    .op_active         (op_active),
     .op_negate         (op_negate),
-    .op_a_local        (op_a_local),
-    .op_local_select   (op_local_select),
-    .op_recip_select   (op_recip_select),
-    .op_k              (op_k),
-    .op_knot           (op_knot),
-    .op_capt           (op_capt),
+    .op_write          (op_write),
+    .op_bank           (op_bank),
+    .op_word           (op_word),
     .recip_valid       (recip_valid),
     .recip_knot        (recip_knot),
     .recip_flag_enable (recip_flag_enable),
-    .dest_la           (dest_la),
-    .dest_la_addr      (dest_la_addr),
-    .dest_la_half      (dest_la_half),
-    .dest_v_addr       (dest_v_addr),
-    .dest_v_select     (dest_v_select),
-    .dest_v_half       (dest_v_half),
-    .dest_res          (dest_res),
-    .dest_res_addr     (dest_res_addr),
-    .recip_loaded      (recip_loaded),
-    .recip_load_knot   (recip_out_knot)
+    .recip_loaded      (recip_loaded)
   );
 
   // OPERAND CROSSBAR
+  for (genvar bank = 0; bank < SWEEP_BANKS; bank++) begin : g_sweep_rdata
+    assign sweep_rdata[bank] = bank_rdata[bank + 1];
+  end
+
   fdu_xbar #(.LANES(LANES)) u_xbar (
     .clk           (clk),
     .rst           (rst_xbar_q),
-    .la_read       (la_read),
-    .la_read_addr  (la_read_addr),
-    .lx_read       (lx_read),
-    .lx_read_addr  (lx_read_addr),
-    .v_read        (v_read),
-    .v_read_addr   (v_read_addr),
-    .read_hold     (read_hold),
-    .sel_a_la      (sel_a_la),
-    .sel_a_lx      (sel_a_lx),
-    .sel_a_one     (sel_a_one),
-    .sel_a_bcast   (sel_a_bcast),
-    .sel_b_bcast   (sel_b_bcast),
-    .sel_b_one     (sel_b_one),
-    .la_rdata      (la_rdata),
-    .lx_rdata      (lx_rdata),
-    .v_rdata       (v_rdata),
+    .sel_a         (sel_a),
+    .sel_b         (sel_b),
+    .bank_rdata    (sweep_rdata),
+    .recip_reg     (recip_reg),
     .op_a          (op_a),
     .op_b          (op_b),
-    .recip_value   (recip_value),
     .wb_valid      (wb_valid),
     .wb_value      (wb_value),
     .wb_sat        (wb_sat),
-    .dest_la       (dest_la),
-    .dest_la_addr  (dest_la_addr),
-    .dest_la_half  (dest_la_half),
-    .dest_v_addr   (dest_v_addr),
-    .dest_v_select (dest_v_select),
-    .dest_v_half   (dest_v_half),
-    .dest_res      (dest_res),
-    .dest_res_addr (dest_res_addr),
+    .wb_bank       (wb_bank),
+    .wb_word       (wb_word),
     .sat_flag      (sweep_sat_flag),
-    .la_p_req      (la_p_req),
-    .la_p_we       (la_p_we),
-    .la_p_addr     (la_p_addr),
-    .la_p_wdata    (la_p_wdata),
-    .la_p_half     (la_p_half),
-    .lx_p_req      (lx_p_req),
-    .lx_p_we       (lx_p_we),
-    .lx_p_addr     (lx_p_addr),
-    .lx_p_wdata    (lx_p_wdata),
-    .lx_p_half     (lx_p_half),
-    .v_p_req       (v_p_req),
-    .v_p_we        (v_p_we),
-    .v_p_addr      (v_p_addr),
-    .v_p_wdata     (v_p_wdata),
-    .v_p_half      (v_p_half),
-    .res_a_req     (results_write),
-    .res_a_addr    (results_write_addr),
-    .res_a_wdata   (results_wdata)
+    .lane_req      (lane_req),
+    .lane_addr     (lane_addr),
+    .lane_wdata    (lane_wdata),
+    .lane_mask     (lane_mask),
+    .results_req   (results_req),
+    .results_addr  (results_addr),
+    .results_wdata (results_wdata)
   );
 
   // LANES
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    fdu_mac_lane #(.LANE_INDEX(lane), .LANES(LANES)) u_lane (
-      .clk             (clk),
-      .rst             (rst_lane_q[lane]),
-      .scan_en         (scan_en),
-      .op_valid        (op_valid),
-      .op_first        (op_first),
-      .op_last         (op_last),
-      .op_active       (op_active[lane]),
-      .op_negate       (op_negate[lane]),
-      .op_a_local      (op_a_local[lane]),
-      .op_local_select (op_local_select[lane]),
-      .op_recip_select (op_recip_select[lane]),
-      .op_k            (op_k),
-      .op_knot         (op_knot),
-      .op_capt         (op_capt),
-      .op_a            (op_a[lane]),
-      .op_b            (op_b),
-      .recip_load      (recip_out_valid),
-      .recip_knot      (recip_out_knot),
-      .recip_value     (recip_out_value),
-      .wb_valid        (wb_valid[lane]),
-      .wb_value        (wb_value[lane]),
-      .wb_sat          (wb_sat[lane]),
-      .recip_loaded    (recip_loaded[lane]),
-      .recip_reg_value ()
+    fdu_mac_lane #(.LANE(lane)) u_lane (
+      .clk          (clk),
+      .rst          (rst_lane_q[lane]),
+      .scan_en      (scan_en),
+      .term_valid   (op_valid[lane]),
+      .op_first     (op_first[lane]),
+      .op_last      (op_last[lane]),
+      .op_negate    (op_negate[lane]),
+      .op_write     (op_write[lane]),
+      .op_bank      (op_bank[lane]),
+      .op_word      (op_word[lane]),
+      .op_a         (op_a[lane]),
+      .op_b         (op_b[lane]),
+      .recip_valid  (recip_out_valid),
+      .recip_knot   (recip_out_knot),
+      .recip_value  (recip_out_value),
+      .wb_valid     (wb_valid[lane]),
+      .wb_value     (wb_value[lane]),
+      .wb_sat       (wb_sat[lane]),
+      .wb_bank      (wb_bank[lane]),
+      .wb_word      (wb_word[lane]),
+      .recip_reg    (recip_reg[lane]),
+      .recip_loaded (recip_loaded[lane])
     );
   end
 
   // PIVOT RECIPROCAL
   fdu_recip u_recip (
-    .clk            (clk),
-    .rst            (rst_recip_q),
-    .scan_en        (scan_en),
-    .in_valid       (recip_valid),
-    .in_value       (recip_value),
-    .in_knot        (recip_knot),
-    .in_flag_enable (recip_flag_enable),
-    .out_valid      (recip_out_valid),
-    .out_value      (recip_out_value),
-    .out_knot       (recip_out_knot),
-    .pivot_flag     (pivot_flag)
+    .clk               (clk),
+    .rst               (rst_recip_q),
+    .scan_en           (scan_en),
+    .pivot_load        (recip_valid),
+    .pivot_value       (bank_rdata[BANK_N0]),
+    .pivot_knot        (recip_knot),
+    .pivot_flag_enable (recip_flag_enable),
+    .out_valid         (recip_out_valid),
+    .out_value         (recip_out_value),
+    .out_knot          (recip_out_knot),
+    .pivot_flag        (pivot_flag)
   );
 
   // SECONDARY PORTS
-  // Configuration and the transform builder never request together, because configuration
-  // runs only with no horizon in flight. Configuration takes the port when it asks.
-  logic [BANK_LANES-1:0] la_s_req;
-  logic [BANK_LANES-1:0] la_s_grant;
-  logic [BANK_LANES-1:0] lx_s_req;
-  logic [BANK_LANES-1:0] lx_s_grant;
-  logic [47:0]           lx_s_wdata [BANK_LANES];
-  logic [1:0]            v_s_req;
-  logic [1:0]            v_s_grant;
-  logic [47:0]           v_s_wdata;
-  logic [7:0]            v_s_addr;
-  logic [1:0]            v_s_half;
-  logic                  v_s_we;
+  // Configuration runs only with no horizon in flight, so it never meets the builder on a bank.
+  // The builder reads the model store and writes the other banks.
+  logic cfg_active;
 
-  // Bank-side bundles padded to four lanes
-  logic [BANK_LANES-1:0] la_bank_p_req;
-  logic [BANK_LANES-1:0] la_bank_p_we;
-  logic [7:0]            la_bank_p_addr [BANK_LANES];
-  logic [47:0]           la_bank_p_wdata [BANK_LANES];
-  logic [1:0]            la_bank_p_half [BANK_LANES];
-  logic [47:0]           la_bank_rdata [BANK_LANES];
-  logic [BANK_LANES-1:0] lx_bank_p_req;
-  logic [BANK_LANES-1:0] lx_bank_p_we;
-  logic [7:0]            lx_bank_p_addr [BANK_LANES];
-  logic [47:0]           lx_bank_p_wdata [BANK_LANES];
-  logic [1:0]            lx_bank_p_half [BANK_LANES];
-  logic [47:0]           lx_bank_rdata [BANK_LANES];
+  assign cfg_active = cfg_req != '0;
+  assign s_req = cfg_req | build_write_req | {{(CONFIG_BANKS - 1){1'b0}}, model_req};
+  assign s_we = cfg_active ? cfg_req : {{(CONFIG_BANKS - 1){1'b1}}, 1'b0};
+  assign s_wdata = cfg_active ? cfg_wdata : build_write_data;
+  assign s_mask = cfg_active ? cfg_half : build_write_mask;
+  assign cfg_grant = s_grant & cfg_req;
+  assign build_write_grant = s_grant & build_write_req;
 
-  for (genvar bank = 0; bank < BANK_LANES; bank++) begin : g_bank_side
-    if (bank < LANES) begin : g_used
-      assign la_bank_p_req[bank] = la_p_req[bank];
-      assign la_bank_p_we[bank] = la_p_we[bank];
-      assign la_bank_p_addr[bank] = la_p_addr[bank];
-      assign la_bank_p_wdata[bank] = la_p_wdata[bank];
-      assign la_bank_p_half[bank] = la_p_half[bank];
-      assign la_rdata[bank] = la_bank_rdata[bank];
-      assign la_s_req[bank] = cfg_req_la[bank];
-      assign cfg_grant_la[bank] = la_s_grant[bank];
-
-      assign lx_bank_p_req[bank] = lx_p_req[bank];
-      assign lx_bank_p_we[bank] = lx_p_we[bank];
-      assign lx_bank_p_addr[bank] = lx_p_addr[bank];
-      assign lx_bank_p_wdata[bank] = lx_p_wdata[bank];
-      assign lx_bank_p_half[bank] = lx_p_half[bank];
-      assign lx_rdata[bank] = lx_bank_rdata[bank];
-      assign lx_s_req[bank] = cfg_req_lx[bank] | xform_lx_req[bank];
-      assign lx_s_wdata[bank] = cfg_req_lx[bank] ? cfg_wdata : xform_lx_wdata[bank];
-      assign cfg_grant_lx[bank] = lx_s_grant[bank] & cfg_req_lx[bank];
-      assign xform_lx_grant[bank] = lx_s_grant[bank] & xform_lx_req[bank];
-    end else begin : g_idle
-      assign la_bank_p_req[bank] = 1'b0;
-      assign la_bank_p_we[bank] = 1'b0;
-      assign la_bank_p_addr[bank] = 8'd0;
-      assign la_bank_p_wdata[bank] = 48'd0;
-      assign la_bank_p_half[bank] = 2'b00;
-      assign la_s_req[bank] = 1'b0;
-      assign lx_bank_p_req[bank] = 1'b0;
-      assign lx_bank_p_we[bank] = 1'b0;
-      assign lx_bank_p_addr[bank] = 8'd0;
-      assign lx_bank_p_wdata[bank] = 48'd0;
-      assign lx_bank_p_half[bank] = 2'b00;
-      assign lx_s_req[bank] = 1'b0;
-      assign lx_s_wdata[bank] = 48'd0;
+  always_comb begin
+    for (int bank = 0; bank < CONFIG_BANKS; bank++) begin
+      if (cfg_active) begin
+        s_addr[bank] = cfg_addr;
+      end else if (bank == 0) begin
+        s_addr[bank] = model_addr;
+      end else begin
+        s_addr[bank] = build_write_addr;
+      end
     end
   end
 
-  logic       lx_s_from_cfg;
-  logic [7:0] lx_s_addr;
-  logic [1:0] lx_s_half;
-
-  assign lx_s_from_cfg = |cfg_req_lx;
-  assign lx_s_addr = lx_s_from_cfg ? cfg_addr : xform_lx_addr;
-  assign lx_s_half = lx_s_from_cfg ? cfg_half : 2'b11;
-
-  assign v_s_req = cfg_req_v | xform_v_req;
-  assign v_s_we = (|cfg_req_v) | xform_v_we;
-  assign v_s_addr = (|cfg_req_v) ? cfg_addr : xform_v_addr;
-  assign v_s_wdata = (|cfg_req_v) ? cfg_wdata : xform_v_wdata;
-  assign v_s_half = (|cfg_req_v) ? cfg_half : 2'b11;
-  assign cfg_grant_v = v_s_grant & cfg_req_v;
-  assign xform_v_grant = v_s_grant & xform_v_req;
-
-  // LANE MATRIX BANKS
-  fdu_bank_sp u_bank_la0 (
-    .clk     (clk),
-    .rst     (rst_la_q),
-    .scan_en (scan_en),
-    .p_req   (la_bank_p_req[0]),
-    .p_we    (la_bank_p_we[0]),
-    .p_addr  (la_bank_p_addr[0]),
-    .p_wdata (la_bank_p_wdata[0]),
-    .p_half  (la_bank_p_half[0]),
-    .s_req   (la_s_req[0]),
-    .s_we    (1'b1),
-    .s_addr  (cfg_addr),
-    .s_wdata (cfg_wdata),
-    .s_half  (cfg_half),
-    .s_grant (la_s_grant[0]),
-    .rdata   (la_bank_rdata[0])
+  // MODEL STORE
+  fdu_bank_sp #(.SWEEP_READ(1'b0), .LANE_WRITE(1'b0)) u_bank_m (
+    .clk        (clk),
+    .rst        (rst_model_q),
+    .scan_en    (scan_en),
+    .read_req   (1'b0),
+    .read_addr  (8'd0),
+    .lane_req   (1'b0),
+    .lane_addr  (8'd0),
+    .lane_wdata (48'd0),
+    .lane_mask  (2'b00),
+    .s_req      (s_req[BANK_M]),
+    .s_we       (s_we[BANK_M]),
+    .s_addr     (s_addr[BANK_M]),
+    .s_wdata    (s_wdata),
+    .s_mask     (s_mask),
+    .s_grant    (s_grant[BANK_M]),
+    .rdata      (bank_rdata[BANK_M])
   );
 
-  fdu_bank_sp u_bank_la1 (
-    .clk     (clk),
-    .rst     (rst_la_q),
-    .scan_en (scan_en),
-    .p_req   (la_bank_p_req[1]),
-    .p_we    (la_bank_p_we[1]),
-    .p_addr  (la_bank_p_addr[1]),
-    .p_wdata (la_bank_p_wdata[1]),
-    .p_half  (la_bank_p_half[1]),
-    .s_req   (la_s_req[1]),
-    .s_we    (1'b1),
-    .s_addr  (cfg_addr),
-    .s_wdata (cfg_wdata),
-    .s_half  (cfg_half),
-    .s_grant (la_s_grant[1]),
-    .rdata   (la_bank_rdata[1])
+  // JOINT TRANSFORMS
+  fdu_bank_sp #(.LANE_WRITE(1'b0)) u_bank_t0 (
+    .clk        (clk),
+    .rst        (rst_transform_q),
+    .scan_en    (scan_en),
+    .read_req   (read_req[BANK_T0 - 1]),
+    .read_addr  (read_addr[BANK_T0 - 1]),
+    .lane_req   (1'b0),
+    .lane_addr  (8'd0),
+    .lane_wdata (48'd0),
+    .lane_mask  (2'b00),
+    .s_req      (s_req[BANK_T0]),
+    .s_we       (s_we[BANK_T0]),
+    .s_addr     (s_addr[BANK_T0]),
+    .s_wdata    (s_wdata),
+    .s_mask     (s_mask),
+    .s_grant    (s_grant[BANK_T0]),
+    .rdata      (bank_rdata[BANK_T0])
   );
 
-  fdu_bank_sp u_bank_la2 (
-    .clk     (clk),
-    .rst     (rst_la_q),
-    .scan_en (scan_en),
-    .p_req   (la_bank_p_req[2]),
-    .p_we    (la_bank_p_we[2]),
-    .p_addr  (la_bank_p_addr[2]),
-    .p_wdata (la_bank_p_wdata[2]),
-    .p_half  (la_bank_p_half[2]),
-    .s_req   (la_s_req[2]),
-    .s_we    (1'b1),
-    .s_addr  (cfg_addr),
-    .s_wdata (cfg_wdata),
-    .s_half  (cfg_half),
-    .s_grant (la_s_grant[2]),
-    .rdata   (la_bank_rdata[2])
+  fdu_bank_sp #(.LANE_WRITE(1'b0)) u_bank_t1 (
+    .clk        (clk),
+    .rst        (rst_transform_q),
+    .scan_en    (scan_en),
+    .read_req   (read_req[BANK_T1 - 1]),
+    .read_addr  (read_addr[BANK_T1 - 1]),
+    .lane_req   (1'b0),
+    .lane_addr  (8'd0),
+    .lane_wdata (48'd0),
+    .lane_mask  (2'b00),
+    .s_req      (s_req[BANK_T1]),
+    .s_we       (s_we[BANK_T1]),
+    .s_addr     (s_addr[BANK_T1]),
+    .s_wdata    (s_wdata),
+    .s_mask     (s_mask),
+    .s_grant    (s_grant[BANK_T1]),
+    .rdata      (bank_rdata[BANK_T1])
   );
 
-  fdu_bank_sp u_bank_la3 (
-    .clk     (clk),
-    .rst     (rst_la_q),
-    .scan_en (scan_en),
-    .p_req   (la_bank_p_req[3]),
-    .p_we    (la_bank_p_we[3]),
-    .p_addr  (la_bank_p_addr[3]),
-    .p_wdata (la_bank_p_wdata[3]),
-    .p_half  (la_bank_p_half[3]),
-    .s_req   (la_s_req[3]),
-    .s_we    (1'b1),
-    .s_addr  (cfg_addr),
-    .s_wdata (cfg_wdata),
-    .s_half  (cfg_half),
-    .s_grant (la_s_grant[3]),
-    .rdata   (la_bank_rdata[3])
+  // ARTICULATED INERTIAS
+  fdu_bank_sp u_bank_n0 (
+    .clk        (clk),
+    .rst        (rst_inertia_q),
+    .scan_en    (scan_en),
+    .read_req   (read_req[BANK_N0 - 1]),
+    .read_addr  (read_addr[BANK_N0 - 1]),
+    .lane_req   (lane_req[BANK_N0 - 3]),
+    .lane_addr  (lane_addr[BANK_N0 - 3]),
+    .lane_wdata (lane_wdata[BANK_N0 - 3]),
+    .lane_mask  (lane_mask[BANK_N0 - 3]),
+    .s_req      (s_req[BANK_N0]),
+    .s_we       (s_we[BANK_N0]),
+    .s_addr     (s_addr[BANK_N0]),
+    .s_wdata    (s_wdata),
+    .s_mask     (s_mask),
+    .s_grant    (s_grant[BANK_N0]),
+    .rdata      (bank_rdata[BANK_N0])
   );
 
-  // LANE TRANSFORM BANKS
-  fdu_bank_sp u_bank_lx0 (
-    .clk     (clk),
-    .rst     (rst_lx_q),
-    .scan_en (scan_en),
-    .p_req   (lx_bank_p_req[0]),
-    .p_we    (lx_bank_p_we[0]),
-    .p_addr  (lx_bank_p_addr[0]),
-    .p_wdata (lx_bank_p_wdata[0]),
-    .p_half  (lx_bank_p_half[0]),
-    .s_req   (lx_s_req[0]),
-    .s_we    (1'b1),
-    .s_addr  (lx_s_addr),
-    .s_wdata (lx_s_wdata[0]),
-    .s_half  (lx_s_half),
-    .s_grant (lx_s_grant[0]),
-    .rdata   (lx_bank_rdata[0])
+  fdu_bank_sp u_bank_n1 (
+    .clk        (clk),
+    .rst        (rst_inertia_q),
+    .scan_en    (scan_en),
+    .read_req   (read_req[BANK_N1 - 1]),
+    .read_addr  (read_addr[BANK_N1 - 1]),
+    .lane_req   (lane_req[BANK_N1 - 3]),
+    .lane_addr  (lane_addr[BANK_N1 - 3]),
+    .lane_wdata (lane_wdata[BANK_N1 - 3]),
+    .lane_mask  (lane_mask[BANK_N1 - 3]),
+    .s_req      (s_req[BANK_N1]),
+    .s_we       (s_we[BANK_N1]),
+    .s_addr     (s_addr[BANK_N1]),
+    .s_wdata    (s_wdata),
+    .s_mask     (s_mask),
+    .s_grant    (s_grant[BANK_N1]),
+    .rdata      (bank_rdata[BANK_N1])
   );
 
-  fdu_bank_sp u_bank_lx1 (
-    .clk     (clk),
-    .rst     (rst_lx_q),
-    .scan_en (scan_en),
-    .p_req   (lx_bank_p_req[1]),
-    .p_we    (lx_bank_p_we[1]),
-    .p_addr  (lx_bank_p_addr[1]),
-    .p_wdata (lx_bank_p_wdata[1]),
-    .p_half  (lx_bank_p_half[1]),
-    .s_req   (lx_s_req[1]),
-    .s_we    (1'b1),
-    .s_addr  (lx_s_addr),
-    .s_wdata (lx_s_wdata[1]),
-    .s_half  (lx_s_half),
-    .s_grant (lx_s_grant[1]),
-    .rdata   (lx_bank_rdata[1])
+  fdu_bank_sp u_bank_n2 (
+    .clk        (clk),
+    .rst        (rst_inertia_q),
+    .scan_en    (scan_en),
+    .read_req   (read_req[BANK_N2 - 1]),
+    .read_addr  (read_addr[BANK_N2 - 1]),
+    .lane_req   (lane_req[BANK_N2 - 3]),
+    .lane_addr  (lane_addr[BANK_N2 - 3]),
+    .lane_wdata (lane_wdata[BANK_N2 - 3]),
+    .lane_mask  (lane_mask[BANK_N2 - 3]),
+    .s_req      (s_req[BANK_N2]),
+    .s_we       (s_we[BANK_N2]),
+    .s_addr     (s_addr[BANK_N2]),
+    .s_wdata    (s_wdata),
+    .s_mask     (s_mask),
+    .s_grant    (s_grant[BANK_N2]),
+    .rdata      (bank_rdata[BANK_N2])
   );
 
-  fdu_bank_sp u_bank_lx2 (
-    .clk     (clk),
-    .rst     (rst_lx_q),
-    .scan_en (scan_en),
-    .p_req   (lx_bank_p_req[2]),
-    .p_we    (lx_bank_p_we[2]),
-    .p_addr  (lx_bank_p_addr[2]),
-    .p_wdata (lx_bank_p_wdata[2]),
-    .p_half  (lx_bank_p_half[2]),
-    .s_req   (lx_s_req[2]),
-    .s_we    (1'b1),
-    .s_addr  (lx_s_addr),
-    .s_wdata (lx_s_wdata[2]),
-    .s_half  (lx_s_half),
-    .s_grant (lx_s_grant[2]),
-    .rdata   (lx_bank_rdata[2])
-  );
-
-  fdu_bank_sp u_bank_lx3 (
-    .clk     (clk),
-    .rst     (rst_lx_q),
-    .scan_en (scan_en),
-    .p_req   (lx_bank_p_req[3]),
-    .p_we    (lx_bank_p_we[3]),
-    .p_addr  (lx_bank_p_addr[3]),
-    .p_wdata (lx_bank_p_wdata[3]),
-    .p_half  (lx_bank_p_half[3]),
-    .s_req   (lx_s_req[3]),
-    .s_we    (1'b1),
-    .s_addr  (lx_s_addr),
-    .s_wdata (lx_s_wdata[3]),
-    .s_half  (lx_s_half),
-    .s_grant (lx_s_grant[3]),
-    .rdata   (lx_bank_rdata[3])
-  );
-
-  // VECTOR STORE
+  // INTERMEDIATES
   fdu_bank_sp u_bank_v0 (
-    .clk     (clk),
-    .rst     (rst_v_q),
-    .scan_en (scan_en),
-    .p_req   (v_p_req[0]),
-    .p_we    (v_p_we[0]),
-    .p_addr  (v_p_addr[0]),
-    .p_wdata (v_p_wdata[0]),
-    .p_half  (v_p_half[0]),
-    .s_req   (v_s_req[0]),
-    .s_we    (v_s_we),
-    .s_addr  (v_s_addr),
-    .s_wdata (v_s_wdata),
-    .s_half  (v_s_half),
-    .s_grant (v_s_grant[0]),
-    .rdata   (v_rdata[0])
+    .clk        (clk),
+    .rst        (rst_vector_q),
+    .scan_en    (scan_en),
+    .read_req   (read_req[BANK_V0 - 1]),
+    .read_addr  (read_addr[BANK_V0 - 1]),
+    .lane_req   (lane_req[BANK_V0 - 3]),
+    .lane_addr  (lane_addr[BANK_V0 - 3]),
+    .lane_wdata (lane_wdata[BANK_V0 - 3]),
+    .lane_mask  (lane_mask[BANK_V0 - 3]),
+    .s_req      (s_req[BANK_V0]),
+    .s_we       (s_we[BANK_V0]),
+    .s_addr     (s_addr[BANK_V0]),
+    .s_wdata    (s_wdata),
+    .s_mask     (s_mask),
+    .s_grant    (s_grant[BANK_V0]),
+    .rdata      (bank_rdata[BANK_V0])
   );
 
   fdu_bank_sp u_bank_v1 (
-    .clk     (clk),
-    .rst     (rst_v_q),
-    .scan_en (scan_en),
-    .p_req   (v_p_req[1]),
-    .p_we    (v_p_we[1]),
-    .p_addr  (v_p_addr[1]),
-    .p_wdata (v_p_wdata[1]),
-    .p_half  (v_p_half[1]),
-    .s_req   (v_s_req[1]),
-    .s_we    (v_s_we),
-    .s_addr  (v_s_addr),
-    .s_wdata (v_s_wdata),
-    .s_half  (v_s_half),
-    .s_grant (v_s_grant[1]),
-    .rdata   (v_rdata[1])
+    .clk        (clk),
+    .rst        (rst_vector_q),
+    .scan_en    (scan_en),
+    .read_req   (read_req[BANK_V1 - 1]),
+    .read_addr  (read_addr[BANK_V1 - 1]),
+    .lane_req   (lane_req[BANK_V1 - 3]),
+    .lane_addr  (lane_addr[BANK_V1 - 3]),
+    .lane_wdata (lane_wdata[BANK_V1 - 3]),
+    .lane_mask  (lane_mask[BANK_V1 - 3]),
+    .s_req      (s_req[BANK_V1]),
+    .s_we       (s_we[BANK_V1]),
+    .s_addr     (s_addr[BANK_V1]),
+    .s_wdata    (s_wdata),
+    .s_mask     (s_mask),
+    .s_grant    (s_grant[BANK_V1]),
+    .rdata      (bank_rdata[BANK_V1])
+  );
+
+  fdu_bank_sp u_bank_v2 (
+    .clk        (clk),
+    .rst        (rst_vector_q),
+    .scan_en    (scan_en),
+    .read_req   (read_req[BANK_V2 - 1]),
+    .read_addr  (read_addr[BANK_V2 - 1]),
+    .lane_req   (lane_req[BANK_V2 - 3]),
+    .lane_addr  (lane_addr[BANK_V2 - 3]),
+    .lane_wdata (lane_wdata[BANK_V2 - 3]),
+    .lane_mask  (lane_mask[BANK_V2 - 3]),
+    .s_req      (s_req[BANK_V2]),
+    .s_we       (s_we[BANK_V2]),
+    .s_addr     (s_addr[BANK_V2]),
+    .s_wdata    (s_wdata),
+    .s_mask     (s_mask),
+    .s_grant    (s_grant[BANK_V2]),
+    .rdata      (bank_rdata[BANK_V2])
+  );
+
+  fdu_bank_sp u_bank_v3 (
+    .clk        (clk),
+    .rst        (rst_vector_q),
+    .scan_en    (scan_en),
+    .read_req   (read_req[BANK_V3 - 1]),
+    .read_addr  (read_addr[BANK_V3 - 1]),
+    .lane_req   (lane_req[BANK_V3 - 3]),
+    .lane_addr  (lane_addr[BANK_V3 - 3]),
+    .lane_wdata (lane_wdata[BANK_V3 - 3]),
+    .lane_mask  (lane_mask[BANK_V3 - 3]),
+    .s_req      (s_req[BANK_V3]),
+    .s_we       (s_we[BANK_V3]),
+    .s_addr     (s_addr[BANK_V3]),
+    .s_wdata    (s_wdata),
+    .s_mask     (s_mask),
+    .s_grant    (s_grant[BANK_V3]),
+    .rdata      (bank_rdata[BANK_V3])
   );
 
   // RESULTS AND EGRESS
-  fdu_bank_tp u_results (
+  fdu_bank_tp #(.WRITE_QUEUE(1'b1)) u_results (
     .clk     (clk),
     .rst     (rst_results_q),
     .scan_en (scan_en),
-    .a_req   (results_write),
-    .a_addr  (results_write_addr),
+    .a_req   (results_req),
+    .a_addr  (results_addr),
     .a_wdata (results_wdata),
     .b_req   (results_read),
     .b_addr  (results_read_addr),
@@ -755,8 +625,12 @@ module lecco_fdu #(
     .out_data      (out_data)
   );
 
-  // Configuration and the transform builder never meet on a secondary port.
+  // Configuration and the builder never meet on a secondary port.
   secondary_exclusive: assert property (@(posedge clk) disable iff (rst_root_q)
-    !((|{cfg_req_la, cfg_req_lx, cfg_req_v}) && (|{xform_lx_req, xform_v_req})));
+    !(cfg_active && (build_write_req != '0 || model_req)));
+
+  // The model store has no other client, so the builder's reads are never held.
+  model_read_granted: assert property (@(posedge clk) disable iff (rst_root_q)
+    !model_req || s_grant[BANK_M]);
 
 endmodule

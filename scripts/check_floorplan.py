@@ -11,9 +11,8 @@ HALO_UM = 40.0
 MACRO_COUNTS = {"RM_IHPSG13_1P_256x48_c2_bm_bist": 10, "RM_IHPSG13_2P_256x32_c2_bm_bist": 3}
 WRAPPERS = [
     "u_stage0", "u_stage1", "u_results",
-    "u_bank_la0", "u_bank_la1", "u_bank_la2", "u_bank_la3",
-    "u_bank_lx0", "u_bank_lx1", "u_bank_lx2", "u_bank_lx3",
-    "u_bank_v0", "u_bank_v1",
+    "u_bank_m", "u_bank_t0", "u_bank_t1", "u_bank_n0", "u_bank_n1", "u_bank_n2",
+    "u_bank_v0", "u_bank_v1", "u_bank_v2", "u_bank_v3",
 ]
 NORTH_ORDER = ["in_valid", "in_ready", "in_type", "in_last", "in_data", "out_valid", "out_ready", "out_last", "out_data"]
 SOUTH_PORTS = ["clk", "rst_n", "scan_en", "scan_in", "scan_out"]
