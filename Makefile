@@ -4,7 +4,7 @@ NUM_CORES ?= 4
 SIGNOFF := signoff run signoff/lecco_fdu.toml -D variant=$(VARIANT)
 export TMPDIR := /tmp
 
-.PHONY: all model program cases model-test bench mutants coverage bench-assert picture route-pictures place-report ci clean \
+.PHONY: all model program cases model-test bench mutants coverage bench-assert bench-checks picture route-pictures place-report ci clean \
   signoff signoff-revision handoff handoff-revision own-checks utilization clock-report power-sources \
   revision stepping-b
 
@@ -38,6 +38,11 @@ coverage:
 # OWN CHECKS
 bench-assert:
 	bash scripts/bench_assert.sh
+
+# Lane operand, reciprocal and two-port checks bound into the bench, and their bad-input test
+bench-checks:
+	bash tests/bench_checks.sh
+	bash tests/bench_checks_bad_input.sh
 
 DETAILED_ODB = $(FLOW_RESULTS)/3_place.odb
 
@@ -98,6 +103,7 @@ signoff-revision: revision
 own-checks: handoff-revision
 ifeq ($(VARIANT),base)
 	bash scripts/bench_assert.sh
+	$(MAKE) bench-checks
 	$(MAKE) netsim-bad-input NETLIST=$(REVISION_RESULTS)/6_final.v
 endif
 	$(MAKE) scan-shift reset-sim NETLIST=$(REVISION_RESULTS)/6_final.v
@@ -140,7 +146,7 @@ handoff-revision: revision
 	done
 
 # CI
-ci: model-test bench-assert
+ci: model-test bench-assert bench-checks
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow NUM_CORES=8
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
