@@ -2,17 +2,61 @@ Integration notes
 =================
 
 Lecco-FDU is one flat hard block, ``lecco_fdu``, placed south of the MPC solver. These notes give
-what the chip needs to place, connect, clock, reset and feed it.
+what the chip needs to place, connect, clock, reset and feed it. Both revisions share the outline,
+the pins, the macros, the grid and the clock tree; stepping B differs from the base only by the
+cells of its timing ECO rounds. Figures come from run ``route-6``, the routed block of the first organization's RTL; the revised
+RTL keeps the outline, pins, clock entry, scan ports and grid, and its own figures will replace
+these once it is routed.
+
+Outline and keep-outs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2,447.04 x 1,640.52 um (4,014,418 um2), origin at the south-west corner
+   * - Core
+     - 10.08, 11.34 to 2,436.96, 1,629.18 um
+   * - Routing inside the block
+     - Metal1 to TopMetal1; TopMetal2 is free for the chip
+   * - Macros
+     - 13 SRAMs in two columns flush with the west and east core edges; they block Metal1 to
+       Metal4, and only Metal5 and TopMetal1 cross them
+
+The chip must keep its own cells and routing on Metal1 to TopMetal1 out of the die. Only
+TopMetal2 may cross the block.
 
 Pins
 ----
 
 Every stream pin is on the north edge, in the solver's pin order, west to east: ``in_valid``,
 ``in_ready``, ``in_type[0]``, ``in_type[1]``, ``in_last``, ``in_data[0]`` to ``in_data[95]``,
-``out_valid``, ``out_ready``, ``out_last``, ``out_data[0]`` to ``out_data[47]``. ``clk``,
-``rst_n``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` are at the center of the south edge.
-The east and west edges have no pins. Signal pins are on Metal4 (north) and Metal4 or Metal3
-(south), as the block's LEF gives them.
+``out_valid``, ``out_ready``, ``out_last``, ``out_data[0]`` to ``out_data[47]``. The order is the
+interface's, input stream first, then output stream, bits ascending. ``clk``, ``rst_n``,
+``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` are at the center of the south edge. The east
+and west edges have no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Pitch
+     - Span (x, um)
+   * - North
+     - 152 stream pins, ``in_valid`` first, ``out_data[47]`` last
+     - Metal4, 0.20 x 0.80 um
+     - 4.32 um
+     - 897.60 to 1,549.92
+   * - South
+     - ``scan_in[0..7]``, ``rst_n``, ``clk``, ``scan_en``, ``scan_out[0..7]``, in this order
+     - Metal4, 0.20 x 0.80 um
+     - 9.60 um
+     - 1,137.12 to 1,309.92
 
 Timing at the pins
 ------------------
@@ -20,14 +64,41 @@ Timing at the pins
 Inputs on the north edge may arrive 2.8 ns after the clock and outputs are valid 2.9 ns after it,
 both counted from the mean clock arrival at the block's registers, in both revisions. Every stream
 input is registered at the pin and every stream output comes from a flop, so the solver's side sees
-one wire and a buffer.
+one wire and a buffer. The block's timing views (``make handoff``, one Liberty file per corner and
+revision) carry these arcs.
 
-Clocks and modes
-----------------
+Clock
+-----
 
 ``clk`` enters on the south edge. In functional mode it runs at 135.2 MHz (base) or 140.2 MHz
 (stepping B) and ``scan_en`` must be held low. In scan shift the tester drives ``clk`` at 25 MHz
 with ``scan_en`` high. There is no other clock and no clock mux inside the block.
+
+The tree has one root at the pin. The 16 SRAM clock pins hang on a branch of their own that
+splits at the root, so that the macros are clocked ahead of the registers. Insertion delay from
+the pin, as the project's clock report reads it on the extracted routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers, mean (min to max)
+     - Register skew
+     - Macro clock pins, mean
+     - Macro lead
+   * - slow (1.08 V, 125 C)
+     - 2.78 ns (2.46 to 3.35 ns)
+     - 0.90 ns
+     - 0.93 ns
+     - 1.90 ns
+   * - fast (1.32 V, -40 C)
+     - 1.29 ns (1.15 to 1.59 ns)
+     - 0.44 ns
+     - 0.48 ns
+     - 0.83 ns
+
+The chip's clock tree must balance the block's clock pin against this insertion delay, since the
+port budgets count from the mean register arrival.
 
 Reset
 -----
@@ -37,11 +108,26 @@ at reset are lost and an answer being sent is cut without ``out_last``, so the s
 interface must be reset together with this block. After reset the configuration must be written
 again before the first state packet.
 
+Scan
+----
+
+Eight chains of 805 or 806 flops (6,447 scan flops, run ``route-6``) are stitched by placement, chain ``n`` from
+``scan_in[n]`` to ``scan_out[n]``. Shift runs with ``scan_en`` high at 25 MHz; the scan ports keep a
+quarter of the 40 ns period (10 ns) outside the block. In functional mode the scan ports are
+timed against the core clock with 1.85 ns outside the block. No chain ends on a synchronizer's
+first stage.
+
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, north-south. Nothing is drawn on TopMetal2,
-which belongs to the chip grid. We assume chip TopMetal2 straps running east-west, VDD and VSS
-alternating, at a pitch of 100 um for each net. The block is fed only where its TopMetal1 straps
-cross those straps, and the static drop limit of 3% per rail is shared between the chip grid and
-the block, so the block's own share must stay below it with these feed points.
+The block's supply pins are its TopMetal1 straps, which run north-south over the whole die height:
+32 VSS straps at x = 23.68 + 75.6 k um and 32 VDD straps at x = 61.48 + 75.6 k um, each 2.2 um
+wide. Below them, Metal5 straps run east-west over the core and the macros, and Metal1 rails feed
+the rows. Nothing is drawn on TopMetal2.
+
+The chip grid must cross the block with TopMetal2 straps running east-west, VDD and VSS
+alternating, at a pitch of 100 um for each net (the first VDD strap 25 um and the first VSS strap
+75 um above the die's south edge), with a via at every crossing of a TopMetal1 strap of the same
+net. With the block fed only at these crossings, its own static drop is VDD 0.119% and VSS 0.122%
+on the workload (run ``route-6``, sign-off's IR-drop check). The limit of 3% per rail is shared
+between the chip grid and the block, because their drops add, so the chip grid may take the rest.

@@ -661,8 +661,9 @@ model estimates it as follows:
 
 Each horizon then ends before the next one's packet is complete, so no horizon waits for the one
 before. The estimate rests on the model's timing of the builder and egress, which the RTL must meet
-or the bench will show the difference. The RTL of this organization is not written yet, so the
-README's measured figure (47,843) still belongs to the previous one.
+or the bench will show the difference. The RTL of this organization gives 7,780 cycles in bench
+run ``workload``; about 166 of the difference are the sequencer waiting for the builder in the
+first forward pass.
 
 Clocks, reset and test
 ----------------------
@@ -810,9 +811,13 @@ two before it. From here an RTL change needs a reason from a report, a review fi
 failing test, and CI runs coverage with the bench and mutants.
 
 The sweep organization of this revision is such a change, made for the failing figure
-``bench_horizon_cycles``. It is specified here and settled in the reference model. Its RTL, the
-program ROM, the bench's case files and the floorplan scripts' bank names follow it and are not
-written yet, so the model's checks of the ROM file and of the case files fail until then.
+``bench_horizon_cycles``. Its RTL (commit a3ec4d4) passes every bench run, the RTL's assertions
+and the lane checks, with line and branch coverage of 99.0% and 98.6% and 27 of 30 mutants caught.
+Placed at 7.40 ns with scan flops, clock gates, derate and uncertainty, it reads WNS -0.27 ns
+(within 5% of the period) and 51,448 logic cells. It is not frozen yet: review rows 18 (lane
+select beside the writeback registers) and 20 (``Ia35`` to ``V0``, which the RTL now covers with a
+one-entry hold in the crossbar) are open, the floorplan has not been derived again for the new
+bank-to-lane map, and the global route of that placement overflowed (29 edges).
 
 Timing exceptions and levels
 ----------------------------

@@ -1,0 +1,59 @@
+Stepping B on route-6: timing ECO rounds at 7.13 ns
+===================================================
+
+``eco/stepping_b.sh`` (commit ffa8557) ran at ``NUM_CORES=6`` in the clone of run ``route-6``,
+on a copy of its routed base database (first organization's RTL, bc2a69f). Each round was signed
+off for timing in both modes at the slow, typical and fast corners, for the electrical rules, for
+equivalence with the frozen netlist and, from round 1 on, for the frozen items of
+``signoff/b.toml`` (logic, pins, pin order, outline, clock tree). The rows below are sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS / TNS, func slow
+     - Failing endpoints
+     - Hold WNS, fast / slow
+     - Added, removed, resized, moved (round)
+     - Total
+     - What limited it
+   * - 0 (the base at 7.13 ns)
+     - +0.035 ns / 0
+     - 0
+     - +0.052 / +0.182 ns
+     - 0
+     - 0
+     - slew: 2 pins of one net over the limit
+   * - 1 (``eco/round_1.tcl``)
+     - +0.146 ns / 0
+     - 0
+     - +0.052 / +0.182 ns
+     - 1, 0, 46, 24
+     - 71
+     - nothing in timing or electrical rules; equivalence and frozen items pass
+
+Setup in ``shift`` is +1.557 ns slow and +1.825 ns fast in both rounds.
+
+Round 0 showed that the base, repaired with its 0.2 ns setup margin, already meets 7.13 ns. Its
+only miss was the net of the base's pending slew row: ``_098970_`` (``sg13g2_a21oi_2``) drives
+``u_bank_v1.wdata_q[37]`` about 970 um away, 2.67 ns against 2.51 ns. Round 1 put an
+``sg13g2_buf_8`` at the driver::
+
+    before  setup WNS -0.155 ns TNS -3.508 ns, hold WNS 0.021 ns, slew violations 2, capacitance violations 0
+    edited  setup WNS 0.002 ns TNS 0.000 ns, hold WNS 0.021 ns, slew violations 0, capacitance violations 0
+    cells added 1, removed 0, resized 46, moved 24; 105 nets to route, 104 wires removed
+
+The round's own session loads both corners at once and read setup at -0.155 ns where sign-off
+read +0.035 ns, so its sizing pass resized 46 cells and swapped pins on 53 that sign-off did not
+ask for. They cost 70 of the 71 instances counted; a later round should size only against
+sign-off's own paths. The round took 36 minutes for the edits and the incremental route and 30
+for antenna repair and fill.
+
+Before the script was pointed at route-6 it was tried on route-4b's database, where round 0 read
+-0.203 ns on 18 endpoints (reset-tree fanout buffers and the lanes' partial-product adders); a
+sizing round took it to -0.004 ns on one endpoint with 225 instances touched. That trial is not a
+release figure.
+
+The whole sign-off of the stepping-B database and its own checks are recorded in
+``runs/README.md``. This stepping is of the first organization's RTL; the revised RTL has no
+routed base yet, so stepping B must be made again from its base.

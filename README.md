@@ -9,55 +9,59 @@ Tcl hooks.
 
 ![Routed lecco_fdu](runs/route.png)
 
-Routed and repaired database of run `route-4b` (commit fe13b5f): macros purple, lanes and reciprocal green,
-sequencer, crossbar and transform builder orange, ingress and egress blue, other cells grey,
-channel blockages hatched.
+Routed and repaired database of run `route-6` (first organization's RTL, commits 25a528a and
+11fb92f): macros purple, lanes and reciprocal green, sequencer, crossbar and transform builder
+orange, ingress and egress blue, other cells grey, channel blockages hatched.
 
-**Status: RTL frozen (commit bc2a69f), routed with a post-route repair stage, not signed off.**
-`make signoff` ran to the end on run `route-4b` (commit fe13b5f, on the flow results of run
-`route-4`) and every check has a verdict: SIGNOFF FAIL with 24 checks passed. Setup and hold are
-met at both corners in both modes, routing, LVS, IR drop, equivalence, the gate-level bench, scan
-shift and the reset simulation pass. Open: three electrical pins, 26 TV1.a markers (grid fixed
-in bf762ce, not yet routed), the netlist-to-RTL register match (synthesis hook committed after
-the run, shown on a floorplan database only), hold cells at macro inputs and the horizon
-throughput, each in `signoff/pending`. Flow and grid commits after fe13b5f have not been
-through a routed run. The stepping-B ECO rounds are not run yet.
+**Status: not signed off. The RTL was revised and is not frozen; the routed figures belong to the
+previous RTL.**
+
+- The sweep was reorganized (two lanes per knot, banks as the requirements assign them, the 21
+  unique values of each symmetric inertia). The model meets the budget (7,100 sweep cycles for
+  8 knots of 8 joints, 110.9 a joint and knot), the plan was reviewed again (rows 17 to 23 of
+  the design review), and the new RTL passes all 8 bench runs with `bench_horizon_cycles` at
+  7,780 against 8,448. Coverage and mutants pass in CI. It has not been placed with timing or
+  routed; review rows 18 and 20 are open, so the RTL is not frozen.
+- Run `route-6` closed the flow's own classes on the first organization's RTL (frozen at
+  bc2a69f): SIGNOFF FAIL with 24 checks passed. Setup +0.305 ns and hold +0.052 ns at 7.40 ns,
+  DRC clean in the main decks, LVS clean, the netlist matches the RTL, no hold cell at a macro
+  input. Open in that run: one slew net, four clock pins over 150 ps at the typical corner, and
+  the throughput of that RTL (47,843).
+- Stepping B was tried on route-6's database by the scripted ECO rounds (`eco/`): the base meets
+  7.13 ns as it stands (round 0, +0.035 ns), and round 1 buffers the one slew net. See
+  `runs/stepping-b.rst`.
 
 ## Targets and measured results
 
-Timing is sign-off's, with extracted parasitics, 5% derate and the specification's
-uncertainty; the base period is 7.40 ns. Runs `route-4` and `route-4b` are in `runs/route-4.rst`.
+Timing is sign-off's, with extracted parasitics, 5% derate and the specification's uncertainty.
+Routed figures are of the first organization's RTL (run `route-6`); RTL figures of the revised
+RTL come from `make ci` at ea94955.
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Testbench, 8 runs | all pass | 8 of 8, also with the RTL's assertions and on both netlists (gatesim) | route-3 | bc2a69f |
-| Line / branch coverage | 90% / 90% | 98.3% / 97.2% | route-3 | bc2a69f |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | route-3 | bc2a69f |
-| `bench_horizon_cycles` | at most 8,448 | 47,843 | route-3 | bc2a69f |
-| Setup WNS / TNS, `func`, slow | 0 | +0.067 ns / 0 | route-4b | fe13b5f |
-| Setup WNS / TNS, `func`, fast | 0 | +1.830 ns / 0 | route-4b | fe13b5f |
-| Setup WNS / TNS, `shift`, slow and fast | 0 | +1.576 / +1.830 ns | route-4b | fe13b5f |
-| Hold WNS, `func` and `shift`, slow | 0 | +0.113 ns | route-4b | fe13b5f |
-| Hold WNS / TNS, `func` and `shift`, fast | 0 | +0.054 ns / 0 | route-4b | fe13b5f |
-| Slew / capacitance / fanout | Liberty's | 1 / 1 / 1 pins over | route-4b | fe13b5f |
-| Static IR drop, fed at the chip strap crossings | 3% per rail | VDD 0.116%, VSS 0.131% | route-4b | fe13b5f |
-| Global-route overflow | 0 | 0 (`runs/congestion.png`) | route-4 | b3bc16a |
-| Detailed-route violations / antennas | 0 / 0 | 0 / 0 | route-4b | fe13b5f |
-| Routing check (opens, shorts) | 0 | 0 / 0 | route-4b | fe13b5f |
-| DRC (main decks; extra decks not run) | 0 | 26 TV1.a (grid fixed in bf762ce, not routed) | route-4b | fe13b5f |
-| LVS | clean | clean | route-4b | fe13b5f |
-| Netlist against RTL (`rtl`) | proved or simulated equal | 5,109 of 5,908 next states differ | route-4b | fe13b5f |
-| Scan shift, every chain (own) | pass | 8 chains of 783 or 784, all pass | route-3 | bc2a69f |
-| Four-state reset after a random scan load (own) | no unknown control output | pass | route-3 | bc2a69f |
-| Register skew / insertion, slow (own) | recorded | 0.66 ns / 2.72 ns mean | route-4b | fe13b5f |
-| Macro clock lead, slow / fast (own) | about 1.1 ns at slow | 1.89 / 0.81 ns mean | route-4b | fe13b5f |
-| Hold cells at macro inputs (own) | at most 500 | 562 | route-4b | fe13b5f |
-| Pivot reciprocal latency | at most 16 cycles | 16 cycles, RTL assertion in every run | `scripts/bench_assert.sh` | bc2a69f |
-| Logic cells after synthesis (no buffers, ties) | plan 32,000 | 45,210, with 6,267 flops | route-3 | bc2a69f |
-| Instances / cell area, fill left out (own) | recorded | 66,525 / 1.048 mm2, macros 0.997 mm2 | route-4b | fe13b5f |
-| Utilization, cells and macros over the core (own) | 52% | 52.1% of the 2,426.88 x 1,617.84 um core | route-4b | fe13b5f |
-| Outline for 52% (RTL freeze) | about 3:2 | core 2,426.88 x 1,617.84 um, die 2,447.04 x 1,640.52 um | derived from route-3 | 1676324 and later |
-| Stepping B, instances touched | at most 1,000 | not run | | |
+| Target | Limit | Base (7.40 ns) | Stepping B (7.13 ns) | Run | Commit |
+|---|---|---|---|---|---|
+| Testbench, 8 runs, revised RTL | all pass | 8 of 8, also with the RTL's assertions and the lane checks | same RTL | ci | ea94955 |
+| Line / branch coverage, revised RTL | 90% / 90% | 99.0% / 98.6% | | ci | ea94955 |
+| Mutants, all / control, revised RTL | 85% / 70% | 27 of 30 / 17 of 20 (survivors listed) | | ci | ea94955 |
+| `bench_horizon_cycles` | at most 8,448 | 7,780 (revised RTL); 47,843 (first RTL) | | ci / route-6 | ea94955 / bc2a69f |
+| Setup WNS, `func`, slow | 0 | +0.305 ns | +0.146 ns | route-6 / b-round-1 | 11fb92f / ffa8557 |
+| Setup WNS, `func`, fast; `shift` | 0 | +1.825; +1.557 ns | +1.825; +1.557 ns | route-6 / b-round-1 | 11fb92f / ffa8557 |
+| Hold WNS, fast / slow | 0 | +0.052 / +0.182 ns | +0.052 / +0.182 ns | route-6 / b-round-1 | 11fb92f / ffa8557 |
+| Slew / capacitance / fanout | Liberty's | 2 / 0 / 0 pins over (one net) | 0 / 0 / 0 | route-6 / b-round-1 | 11fb92f / ffa8557 |
+| Clock pin slew at typical | 150 ps | 4 pins at up to 171 ps | same tree | route-6 | 11fb92f |
+| Static IR drop, fed at the chip strap crossings | 3% per rail | VDD 0.119%, VSS 0.122% | | route-6 | 11fb92f |
+| Global-route overflow / router violations / antennas | 0 | 0 / 0 / 0 (`runs/congestion.png`) | | route-6 | 25a528a |
+| DRC (main decks; extra decks not run) / LVS | 0 / clean | 0 / clean | | route-6 | 11fb92f |
+| Netlist against RTL (`rtl`) / equivalence | match / proved | match (10 of 22,579 points by simulation) / proved | equivalence proved | route-6 | 11fb92f |
+| Scan shift, every chain (own) | pass | 8 chains of 805 or 806, pass | pass | route-6 | 11fb92f |
+| Four-state reset after a random scan load (own) | no unknown control output | pass | pass | route-6 | 11fb92f |
+| Register insertion / skew, slow (own) | recorded | 2.78 / 0.90 ns | same tree | route-6 | 11fb92f |
+| Macro clock lead, slow / fast (own) | about 1.1 ns at slow | 1.90 / 0.83 ns | same tree | route-6 | 11fb92f |
+| Hold cells at macro inputs (own) | at most 500 | 0 (408 hold cells in all) | | route-6 | 11fb92f |
+| Logic cells after synthesis | 64,000 x 1.5 | 51,448 (revised RTL); 46,485 (first RTL) | | RTL synthesis / route-6 | a3ec4d4 / 25a528a |
+| Utilization, cells and macros over the core (own) | 52% at floorplan | 47.6% at floorplan (revised RTL); 52.4% routed (first RTL) | | ci / route-6 | ea94955 / 11fb92f |
+| Die area | at most 4,014,500 um2 | 4,014,418 um2 (2,447.04 x 1,640.52 um) | same outline | route-6 | 11fb92f |
+| Power on the workload | recorded | 112.6 mW | | route-6 | 11fb92f |
+| Stepping B, instances added, removed, resized, moved | at most 1,000 | | 71 (1 added, 46 resized, 24 moved, 0 removed), in one round | b-round-1 | ffa8557 |
 
 ## Tools
 
@@ -68,14 +72,16 @@ Verilator 5, Icarus Verilog, KLayout and Python 3 with NumPy.
 ## Use
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's self-tests, the bench
-with and without the RTL's assertions, coverage, mutants, the flow through global placement
+with and without the RTL's assertions, the bench with the lane, reciprocal and two-port checks and
+their bad-input test, coverage, mutants, the flow through global placement
 with its constraint and floorplan checks, and `signoff run --early` on the placed database.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the checks above |
-| `make signoff NUM_CORES=8` | flow to GDS with the post-route repair, `signoff run signoff/lecco_fdu.toml --record`, then the own checks; about 4 hours on this machine |
-| `make handoff` | GDS, LEF, netlist, SPEF and Liberty of each corner, SDC of each mode, in `build/handoff/` |
+| `make signoff NUM_CORES=8` | both revisions: the base flow to GDS with the post-route repair, then stepping B's ECO rounds (`eco/stepping_b.sh`); for each, `signoff run signoff/lecco_fdu.toml -D variant=... --record` and the own checks; about 5 hours on this machine |
+| `make handoff` | GDS, LEF, netlist, SPEF and Liberty of each corner, SDC of each mode, for both revisions, in `build/handoff/base` and `build/handoff/b` |
+| `make stepping-b` | the stepping-B ECO rounds on a copy of the routed base database, signed off round by round |
 | `make own-checks` | hand-off views, bench with assertions, scan shift, four-state reset and their bad-input tests, utilization, clock report |
 | `make finish` | the flow to `6_final.odb` and `6_final.gds` (stages: `place`, `cts`, `global-route`, `route`, then the post-route repair of `flow/repair.sh` against sign-off's extraction) |
 | `make model` | regenerates `rtl/fdu_program_rom.sv` and `tests/cases/` from the model |
