@@ -54,6 +54,17 @@ Before the script was pointed at route-6 it was tried on route-4b's database, wh
 sizing round took it to -0.004 ns on one endpoint with 225 instances touched. That trial is not a
 release figure.
 
-The whole sign-off of the stepping-B database and its own checks are recorded in
-``runs/README.md``. This stepping is of the first organization's RTL; the revised RTL has no
+The whole sign-off of variant ``b`` on the last round (``signoff run -D variant=b --record``,
+with a pending list for the first organization's RTL: its throughput row, the clock-slew row and
+its mutant survivor) gave ``SIGNOFF FAIL lecco_fdu-b (not signed off): 26 passed; failed: power,
+ir, goals; open: clocks``. Timing, electrical rules, equivalence, the register match, the frozen
+items, routing, DRC (main decks) and LVS passed. ``power`` and ``ir`` failed because the bench's
+workload run clocks at 7.40 ns::
+
+    fail period/clk: the workload test=workload runs clk at 7.4 ns, and the mode func signs it off at 7.13 ns
+
+``goals`` failed on the first RTL's throughput (47,843) and because the instance goal named its
+formula as the figure; with the formula under ``value`` (committed after the run) a rerun of
+``frozen`` and ``goals`` read ``cells_touched=71``. The own checks of variant ``b``: scan shift
+through all 8 chains and the four-state reset pass. This stepping is of the first organization's RTL; the revised RTL has no
 routed base yet, so stepping B must be made again from its base.

@@ -4,7 +4,8 @@ figure = "period_ns"
 max = 7.13
 
 [[goal]]
-figure = "cells_added + cells_removed + cells_resized + cells_moved"
+figure = "cells_touched"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 1000
 
 [frozen]

@@ -28,7 +28,10 @@ previous RTL.**
   input. Open in that run: one slew net, four clock pins over 150 ps at the typical corner, and
   the throughput of that RTL (47,843).
 - Stepping B was tried on route-6's database by the scripted ECO rounds (`eco/`): the base meets
-  7.13 ns as it stands (round 0, +0.035 ns), and round 1 buffers the one slew net. See
+  7.13 ns as it stands (round 0, +0.035 ns), and round 1 buffers the one slew net with 71
+  instances touched. The whole sign-off of that database gave SIGNOFF FAIL with 26 checks passed:
+  power and IR drop need the workload run at 7.13 ns, the goals failed on that RTL's throughput
+  and on a misnamed instance goal (fixed after the run), and the clock-pin slew is open. See
   `runs/stepping-b.rst`.
 
 ## Targets and measured results

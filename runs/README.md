@@ -19,5 +19,5 @@ means the stage was not reached.
 | route-4b | fe13b5f, `make signoff` on route-4's flow results | repair, whole sign-off, own checks | +0.067 | 0 | +0.054 | 0 | 26 (TV1.a), router 0 | 45,208 | 2.045 mm2 (52.1%) | route-4.rst |
 | route-6 | 25a528a flow, 11fb92f repair and sign-off, `make signoff-revision` in a fresh clone (first organization's RTL) | GDS, repair, whole sign-off, own checks | +0.305 (+0.035 at 7.13 ns) | 0 | +0.052 | 0 | 0 (main decks), router 0 | 46,485 | 2.057 mm2 (52.4%) | route-6.rst |
 | b-round-0 | ffa8557, `eco/stepping_b.sh` on route-6 | round sign-off at 7.13 ns | +0.035 | 0 | +0.052 | - | - | same | same | stepping-b.rst |
-| b-round-1 | ffa8557 | round 1, round sign-off at 7.13 ns, then whole sign-off of variant b | +0.146 | 0 | +0.052 | - | B_DRC | same, 71 instances touched | same | stepping-b.rst |
+| b-round-1 | ffa8557 | round 1, round sign-off at 7.13 ns, then whole sign-off of variant b | +0.146 | 0 | +0.052 | - | 0 (main decks), LVS clean | same, 71 instances touched | same | stepping-b.rst |
 | ci-revised | ea94955, `.ci/run` in a fresh clone; then `make place place-report` | global placement (CI), detailed placement and a global route for the report | -0.27 after detailed placement | -1.06 | not judged | 29 | - | 51,448 | 47.6% at floorplan | this table |
