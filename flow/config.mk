@@ -36,14 +36,13 @@ export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Outline at RTL freeze, for 52% utilization of standard cells and macros over the core, 3:2 with
-# the long side north. Run route-3 measured 1.041 mm2 of routed cells (scan, tree, hold cells,
-# repair and taps; fill left out) and 0.997 mm2 of macros. (1.041 + 0.997) / 0.52 = 3.920 mm2
-# gives a core of 5056 sites by 428 rows (2426.88 x 1617.84 um) and a die of 2447.04 x 1640.52 um
-# (4,014,418 um2). Runs up to route-3 used a core of 2370.24 x 1580.04 um, which the routed cells
-# filled to 54.4%.
-export CORE_AREA = 10.08 11.34 2436.96 1629.18
-export DIE_AREA = 0 0 2447.04 1640.52
+# Outline at RTL freeze for 52% utilization at floorplan: the synthesized netlist with its scan
+# flops and ties, 871,596 um2, and the macros, 997,299 um2, give 1,868,895 um2 (2_2_floorplan_macro
+# of the frozen RTL), so the core needs 3,594,029 um2. At 3:2 with the long side north that is
+# 409 rows of 3.78 um by 4,843 sites of 0.48 um (2324.64 x 1546.02 um, 52.0%), and the die adds
+# 10.08 um at the east and west and 11.34 um at the north and south (2344.80 x 1568.70 um).
+export CORE_AREA = 10.08 11.34 2334.72 1557.36
+export DIE_AREA = 0 0 2344.80 1568.70
 export MAKE_TRACKS = $(LECCO_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(LECCO_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -51,6 +51,13 @@ proc lecco_build_macro_branch { } {
   }
 }
 
+# LONG LEAF WIRES
+# The tree builder can give one leaf buffer sinks that placement spread along a macro's pin edge:
+# on run route-6 a sg13g2_buf_16 drove 4 write-data registers of V0 over 180 x 330 um, and their
+# clock pins read 171 ps at the typical corner against sign-off's 150 ps. Register tree wires
+# longer than 200 um get a buffer. The macro branch is built after this, so it keeps its three stages.
+repair_clock_nets -max_wire_length 200
+
 lecco_build_macro_branch
 detailed_placement
 global_connect

@@ -12,3 +12,7 @@ max = 1000
 start = "$results/base/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 reason = "stepping B changes only the period; RTL, outline, pins, macro placement, grid and tree structure are frozen"
+
+# The workload runs at the functional period of stepping B.
+[power]
+workload = "test=workload +period_ns=7.13"
