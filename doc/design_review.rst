@@ -165,11 +165,14 @@ per knot and element-interleaved banks.
        computes ``Ia``. The queue then holds two entries, not the one the plan states, and has no
        spare entry.
      - low
-     - Move ``Ia35`` to ``V0`` at offset 3, within the stride of 4. No cycle of the listed program
-       then reads two ``V0`` elements, no queue holds more than one entry, and the cycle counts
-       stay the same. The model repeats its checks with the new map.
-     - model hazard check reporting the largest queue depth of each bank; RTL assertion on the
-       queue depth
+     - ``Ia35`` stays in ``V1``. The crossbar holds the second of two outputs that meet on one bank
+       at an edge in a spill register for one cycle, which is the edge at which the model's
+       schedule lands it, so each wrapper's queue takes at most one write an edge and the cycle
+       counts stay the same. The move to ``V0`` was not made, since the spill register gives the
+       same landing edges with the memory map and the generated program unchanged.
+     - model schedule, which lands the second write one edge later and reports a deepest queue
+       of 1; RTL assertion ``one_spill`` (at most one write waits) in every bench run with
+       assertions
    * - 21
      - A ``PIVOT`` reads at the edge of the next term. In the first inward iteration (``j`` =
        ``JOINTS``) the top-left, bottom-right and top-right primitives do not issue, so the next

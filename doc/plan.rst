@@ -706,10 +706,13 @@ Floorplan
 ---------
 
 The outline is a rectangle of about 3:2, long side north, sized at RTL freeze for 52% utilization
-of standard cells and macros over the core. The macros take 0.997 mm2 (ten of 596.5 x 118.8 um and
-three of 702.8 x 137.0 um). Run ``route-3`` (the frozen RTL, routed) measured 1.041 mm2 of cells
-with scan, tree, hold cells, repair and taps, fill left out, so the core needs
-(1.041 + 0.997) / 0.52 = 3.920 mm2.
+at floorplan: the synthesized netlist with its scan flops and tie cells, as the floorplan stage
+holds it, and the macros, over the core. For the frozen RTL the floorplan stage
+(``2_2_floorplan_macro``) holds 871,596 um2 of cells and 997,299 um2 of macros (ten of
+596.5 x 118.8 um and three of 702.8 x 137.0 um), 1,868,895 um2 in all, so the core needs
+1,868,895 / 0.52 = 3,594,029 um2. At 3:2 that is 409 rows of 3.78 um by 4,843 sites of 0.48 um.
+The die adds 10.08 um east and west and 11.34 um north and south, so that the core sits on the row
+and site grid.
 
 .. list-table::
    :header-rows: 1
@@ -719,31 +722,112 @@ with scan, tree, hold cells, repair and taps, fill left out, so the core needs
      - Height (um)
      - Area (um2)
    * - Core
-     - 2,426.88 (5,056 sites)
-     - 1,617.84 (428 rows)
-     - 3,926,304
+     - 2,324.64 (4,843 sites)
+     - 1,546.02 (409 rows)
+     - 3,593,960 (52.0% at floorplan)
    * - Die
-     - 2,447.04
-     - 1,640.52
-     - 4,014,418
+     - 2,344.80
+     - 1,568.70
+     - 3,678,288
 
-Runs ``route-1`` to ``route-3`` used a first estimate, a core of 2,370.24 x 1,580.04 um (die
-2,390.40 x 1,602.72 um), sized from the placed cells of run ``place-fix3`` (0.926 mm2) with
-0.025 mm2 allowed for the tree and hold cells. The tree, 1,063 hold cells and routing repair added
-0.115 mm2, so that core ended at 54.4%.
+The tree, hold cells, repair buffers and taps come on top of the floorplan's cells. Runs
+``route-4`` to ``route-6`` used a larger core of 2,426.88 x 1,617.84 um, derived from the routed
+cells of run ``route-3``, which the revised RTL fills to 47.6% at floorplan. Runs ``route-1`` to
+``route-3`` used a core of 2,370.24 x 1,580.04 um, derived from the placed cells of run
+``place-fix3``.
+
+Banks
+~~~~~
+
+The banks are placed from the data flow. Nine of them feed the operand crossbar and seven take the
+lanes' writes, so the lanes and the crossbar sit in the middle of the core, and the banks stand in
+two columns along its west and east edges with their pins facing the middle. The transform builder
+reads staging and the model store and writes the joint transforms, so those banks share the west
+column with it, from the north edge down. The banks that the lanes write are in the east column,
+with ``N0`` as the one exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Written by
+     - Read by
+     - Place
+   * - staging 0, 1
+     - ingress
+     - transform builder
+     - west, north end, under the ingress pins
+   * - ``M``
+     - configuration
+     - transform builder
+     - west, second pair
+   * - ``T0``, ``T1``
+     - transform builder
+     - crossbar
+     - west, second and third pairs
+   * - ``N0``
+     - transform builder, lanes
+     - crossbar, pivot reciprocal
+     - west, south end, nearest the lanes of the west column
+   * - ``N1``, ``N2``
+     - transform builder, lanes
+     - crossbar
+     - east, first and second pairs
+   * - ``V0`` .. ``V3``
+     - lanes, transform builder (``V0``, ``V2``), configuration
+     - crossbar
+     - east, second pair down to the south end
+   * - results
+     - lanes
+     - egress
+     - east, north end, under the egress pins
+
+The pivots are in ``N0``. The reciprocal takes them from ``N0``'s read-data register, so its input
+register is placed at the south end of the west column and its pipeline runs toward the lanes.
+The broadcast register (edge 15) is placed in the lane cluster, so the long wire from the
+reciprocal to the lanes has a cycle of its own. Placement is left to the flow's global placement,
+without regions, and the layout record of each routed run gives the distance from the ``N0``
+read-data register to the reciprocal and from the broadcast register to the lanes.
 
 - Two macro columns flush with the west and east core edges, R0 or MX only. West, north to
   south: staging 0 and 1, ``M`` and ``T0``, ``T1`` and ``N0``. East: results and ``N1``, ``N2``
   and ``V0``, ``V1`` and ``V2``, ``V3``. Back-to-back macros stand 40 um apart under a hard
-  placement blockage. Runs ``route-1`` to ``route-4`` had the previous per-lane banks in the same
-  thirteen places (west ``LX0`` and ``LA0``, ``LX1`` and ``LA1``; east results and ``V0``, ``LX2``
-  and ``LA2``, ``LX3`` and ``LA3``, ``V1``).
-- Facing pairs share a pin channel of 140 um that opens toward the center under a soft blockage
-  at its mouth. A pair of single-port banks brings about 330 nets through the mouth: primary and
-  secondary write data, addresses and halves, and read data of two macros. Metal3 (routing
-  adjustment 0.5) and Metal5 (0.15) give about 3.2 horizontal tracks per um, so the nets fill
-  105 um, and 140 um keeps the mouth below 80% of its tracks. The first channels of 80 um
-  overflowed at global routing (run ``place-fix3``, 328 overflow).
+  placement blockage. The east column is 1,390 um tall with its channels, which leaves 156 um
+  under ``V3`` in a core of 1,546 um.
+- Facing pairs share a pin channel of 140 um that opens toward the middle under a soft blockage
+  at its mouth. Metal3 (routing adjustment 0.5) and Metal5 (0.15) give about 3.2 horizontal
+  tracks per um there, so a mouth has about 448 tracks, and the nets of a pair must stay below 80%
+  of them. The nets of a pair are the
+  wrappers' inputs and read data. Each single-port wrapper takes a read request and address
+  (9), a lane write of request, address, data and halves (59, selected between the lanes next to
+  their writeback registers), its own builder or configuration request, enable, address and grant
+  (11), and gives 48 bits of read data. The builder and configuration data and halves (50) are one
+  bus shared by all ten single-port banks, so they pass a mouth once.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Pair
+       - Nets through the mouth
+       - Tracks of the mouth
+     * - ``M`` and ``T0``
+       - 59 + 68 + 50 = 177
+       - 40%
+     * - ``T1`` and ``N0``
+       - 68 + 127 + 50 = 245
+       - 55%
+     * - results and ``N1``
+       - about 70 + 127 + 50 = 247
+       - 55%
+     * - ``N2`` and ``V0``, ``V1`` and ``V2``
+       - 127 + 127 + 50 = 304
+       - 68%
+     * - ``V3`` alone
+       - 127 + 50 = 177
+       - 40%
+
+  The first channels of 80 um overflowed at global routing (run ``place-fix3``, 328 overflow).
+  The revised RTL first placed in the previous core overflowed 29 edges at global routing.
 - The standard cells are placed by the flow's global placement, without regions. North pins over
   the center column at about 4.5 um pitch; south pins at the center of the south edge. Routing
   on Metal2 to TopMetal1.
