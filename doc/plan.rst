@@ -895,13 +895,13 @@ two before it. From here an RTL change needs a reason from a report, a review fi
 failing test, and CI runs coverage with the bench and mutants.
 
 The sweep organization of this revision is such a change, made for the failing figure
-``bench_horizon_cycles``. Its RTL (commit a3ec4d4) passes every bench run, the RTL's assertions
-and the lane checks, with line and branch coverage of 99.0% and 98.6% and 27 of 30 mutants caught.
-Placed at 7.40 ns with scan flops, clock gates, derate and uncertainty, it reads WNS -0.27 ns
-(within 5% of the period) and 51,448 logic cells. It is not frozen yet: review rows 18 (lane
-select beside the writeback registers) and 20 (``Ia35`` to ``V0``, which the RTL now covers with a
-one-entry hold in the crossbar) are open, the floorplan has not been derived again for the new
-bank-to-lane map, and the global route of that placement overflowed (29 edges).
+``bench_horizon_cycles``. Its RTL is frozen again at commit a3ec4d4. It passes every bench run,
+the RTL's assertions and the lane checks, with line and branch coverage of 99.0% and 98.6% and 27
+of 30 mutants caught (``make ci`` at ea94955), and gives 51,448 logic cells and 5,788 flops.
+Placed at 7.40 ns in the previous outline with scan flops, clock gates, derate and uncertainty, it
+read WNS -0.27 ns, within 5% of the period. Review row 18 is met in the RTL by the lane select in
+the crossbar, and row 20 by the crossbar's spill register. The outline was derived again from this
+RTL (Floorplan).
 
 Timing exceptions and levels
 ----------------------------
