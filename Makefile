@@ -5,7 +5,7 @@ SIGNOFF := signoff run signoff/lecco_fdu.toml -D variant=$(VARIANT)
 export TMPDIR := /tmp
 
 .PHONY: all model program cases model-test bench mutants coverage bench-assert bench-checks picture route-pictures place-report ci clean \
-  signoff signoff-revision handoff handoff-revision own-checks utilization clock-report power-sources \
+  signoff signoff-revision handoff handoff-revision own-checks utilization clock-report recip-layout power-sources \
   revision stepping-b
 
 all: place
@@ -107,11 +107,16 @@ ifeq ($(VARIANT),base)
 	$(MAKE) netsim-bad-input NETLIST=$(REVISION_RESULTS)/6_final.v
 endif
 	$(MAKE) scan-shift reset-sim NETLIST=$(REVISION_RESULTS)/6_final.v
-	$(MAKE) utilization clock-report
+	$(MAKE) utilization clock-report recip-layout
 
 utilization:
 	mkdir -p $(OWN_OUT)
 	UTIL_ODB=$(FINAL_ODB) UTIL_OUT=$(OWN_OUT)/utilization.txt $(OPENROAD) scripts/utilization.tcl
+
+# Positions of the reciprocal's stages from the N0 read to the lanes
+recip-layout:
+	mkdir -p $(OWN_OUT)
+	openroad -python -exit -no_splash scripts/recip_layout.py $(FINAL_ODB) $(OWN_OUT)/recip_layout.txt
 
 clock-report:
 	mkdir -p $(OWN_OUT)
