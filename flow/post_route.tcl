@@ -57,6 +57,64 @@ read_spef -corner fast [need REPAIR_SPEF_FAST]
 
 figures before
 
+# REBUFFER CHAINS
+# Timing repair at global route can string rebuffer cells one after another on a side path: run
+# route-7 came to detailed routing with 37 of them in a row on a lane's accumulate path, which then
+# failed by 0.47 ns on their delay alone. Chains of four or more single-fanout rebuffer cells are
+# removed before the repair, which buffers those nets again only where they need it. The nets at
+# both ends of a chain are routed again.
+set ::reroute_insts {}
+proc remove_rebuffer_chains { } {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match rebuffer* [$inst getName]] } {
+      continue
+    }
+    set sinks {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    if { [llength $sinks] == 1 && [string match rebuffer* [[lindex $sinks 0] getName]] } {
+      dict set next [$inst getName] [[lindex $sinks 0] getName]
+      dict set has_previous [[lindex $sinks 0] getName] 1
+    }
+  }
+  set names {}
+  set chains 0
+  dict for {start following} $next {
+    if { [dict exists $has_previous $start] } {
+      continue
+    }
+    set chain [list $start]
+    while { [dict exists $next [lindex $chain end]] } {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if { [llength $chain] < 4 } {
+      continue
+    }
+    incr chains
+    lappend names {*}$chain
+    foreach iterm [[[[$block findInst $start] findITerm A] getNet] getITerms] {
+      lappend ::reroute_insts [[$iterm getInst] getName]
+    }
+    foreach iterm [[[[$block findInst [lindex $chain end]] findITerm X] getNet] getITerms] {
+      lappend ::reroute_insts [[$iterm getInst] getName]
+    }
+  }
+  set line "rebuffer chains: $chains of four or more, [llength $names] cells removed"
+  puts $::report $line
+  utl::info FLW 607 $line
+  # remove_buffers without arguments strips every buffer, the clock tree too.
+  if { [llength $names] > 0 } {
+    remove_buffers {*}$names
+  }
+}
+remove_rebuffer_chains
+
 # REPAIR
 repair_design -slew_margin [need SLEW_MARGIN] -cap_margin [need CAP_MARGIN] -verbose
 
@@ -301,6 +359,18 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach name $::reroute_insts {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
       dict set nets [$net getName] $net
     }
   }
