@@ -115,10 +115,12 @@ def variant(name, change):
 
 def edit(folder, kind, change):
     path = folder / f"single_joint_0_{kind}.hex"
-    lines = path.read_text().split()
+    text = path.read_text().splitlines()
+    header = [line for line in text if line.startswith("//")]
+    lines = [line for line in text if line and not line.startswith("//")]
     width = len(lines[0])
     lines = change(lines, width)
-    path.write_text("\n".join(lines) + "\n")
+    path.write_text("\n".join(header + lines) + "\n")
 
 
 def set_count(count):
