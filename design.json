@@ -48,7 +48,8 @@
       "+test=framing",
       "+test=numeric",
       "+test=odd",
-      "+test=single_joint"
+      "+test=single_joint",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

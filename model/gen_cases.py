@@ -322,6 +322,32 @@ def single_joint():
     return [beats]
 
 
+def fast_states(arm, knots, rate, seed):
+    """Random angles and joint rates of one magnitude and random sign, with zero torque."""
+    rng = np.random.default_rng(seed)
+    states = []
+    for _ in range(knots):
+        angles = rng.uniform(-np.pi, np.pi, arm.joints)
+        signs = rng.choice([-1.0, 1.0], arm.joints)
+        states.append([(to_fixed(np.cos(angle)), to_fixed(np.sin(angle)), to_fixed(sign * rate), 0)
+                       for angle, sign in zip(angles, signs)])
+    return states
+
+
+def reset_sweep():
+    """One segment that the bench repeats, with a reset one cycle later in the horizon each time.
+    The joints turn fast enough that the lanes' accumulators hold clipped sums when the reset
+    comes. The status register is read first, which is the access in the first cycle after each
+    reset, and again after the configuration, before any horizon could have set a flag."""
+    arm = serial_arm(2, seed=15)
+    beats = read_register(REGISTER_STATUS)
+    beats += configure(arm, 2)
+    beats += read_register(REGISTER_STATUS)
+    beats += state(fast_states(arm, 2, 200.0, seed=9000))
+    beats += read_register(REGISTER_STATUS)
+    return [beats]
+
+
 SCENARIOS = {
     "workload": workload,
     "config": config,
@@ -331,6 +357,7 @@ SCENARIOS = {
     "numeric": numeric,
     "odd": odd,
     "single_joint": single_joint,
+    "reset_sweep": reset_sweep,
 }
 
 

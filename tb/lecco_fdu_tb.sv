@@ -14,6 +14,12 @@ module lecco_fdu_tb;
   localparam int STATE_READY_LOW = 3;
   localparam int BACKPRESSURE_CYCLES = 3 * SERVO_CYCLES;
 
+  // RESET IN THE SWEEP
+  // Run reset_sweep applies a reset of the minimum length in each cycle from the last state beat
+  // of its horizon to the first answer beat, one segment a cycle, and its last segment runs the
+  // horizon to the end.
+  localparam int SWEEP_RESETS = 500;
+
   // RUN BOUNDS
   localparam int IN_DEPTH = 16384;
   localparam int OUT_DEPTH = 8192;
@@ -79,6 +85,7 @@ module lecco_fdu_tb;
   bit gaps;
   bit paced;
   int ready_mode;
+  bit repeat_case;
 
   // CASE FILES
   logic [99:0] in_beats [IN_DEPTH];
@@ -107,6 +114,7 @@ module lecco_fdu_tb;
   bit ready_seen;
   bit reset_request;
   int reset_count;
+  int reset_due;
   int tail_left;
   bit finished;
 
@@ -175,6 +183,7 @@ module lecco_fdu_tb;
     gaps = 1'b0;
     paced = 1'b0;
     ready_mode = READY_ALWAYS;
+    repeat_case = 1'b0;
     seed = 32'h1234_5678;
     finished = 1'b0;
     case (test_name)
@@ -213,6 +222,11 @@ module lecco_fdu_tb;
       "single_joint": begin
         seed = 32'h0000_1008;
       end
+      "reset_sweep": begin
+        segments = SWEEP_RESETS + 1;
+        repeat_case = 1'b1;
+        seed = 32'h0000_1009;
+      end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         finished = 1'b1;
@@ -231,6 +245,7 @@ module lecco_fdu_tb;
     release_edges = 0;
     reset_request = 1'b0;
     reset_count = 0;
+    reset_due = -1;
     held_beat = 1'b0;
     first_out_valid = -1;
     input_wait = 0;
@@ -254,6 +269,7 @@ module lecco_fdu_tb;
 
   // CASE LOADING
   task automatic load_segment(input int number);
+    int file_number;
     string in_file;
     string out_file;
     logic [1:0] packet_type;
@@ -263,8 +279,9 @@ module lecco_fdu_tb;
     int bound;
     bit packet_open;
 
-    in_file = $sformatf("%s/%s_%0d_in.hex", cases_folder, test_name, number);
-    out_file = $sformatf("%s/%s_%0d_out.hex", cases_folder, test_name, number);
+    file_number = repeat_case ? 0 : number;
+    in_file = $sformatf("%s/%s_%0d_in.hex", cases_folder, test_name, file_number);
+    out_file = $sformatf("%s/%s_%0d_out.hex", cases_folder, test_name, file_number);
     in_beats[0] = '1;
     out_beats[0] = '1;
     $readmemh(in_file, in_beats);
@@ -377,6 +394,12 @@ module lecco_fdu_tb;
       $finish;
       return;
     end
+    if (test_name == "reset_sweep" && state_packets == 0) begin
+      $display("BENCH FAIL test=%s: the case has no state packet to reset in", test_name);
+      finished = 1'b1;
+      $finish;
+      return;
+    end
 
     bound = 4000 + 10 * in_count + 8 * out_count + HORIZON_ALLOWANCE * state_packets;
     if (paced) begin
@@ -387,8 +410,10 @@ module lecco_fdu_tb;
     end
     deadline = cycle + bound;
     last_progress = cycle;
-    $display("segment %0d: %0d input beats, %0d output beats, %0d answers, %0d state packets, bound %0d cycles",
-             number, in_count, out_count, answer_total, state_packets, bound);
+    if (!repeat_case || number == 0 || number == segments - 1) begin
+      $display("segment %0d: %0d input beats, %0d output beats, %0d answers, %0d state packets, bound %0d cycles",
+               number, in_count, out_count, answer_total, state_packets, bound);
+    end
   endtask
 
   task automatic start_segment();
@@ -518,6 +543,9 @@ module lecco_fdu_tb;
     end
     if (test_name == "reset" && segment == 0 && in_index == cut_in) begin
       reset_request = 1'b1;
+    end
+    if (test_name == "reset_sweep" && segment < segments - 1 && beat[98:97] == TYPE_STATE && beat[96]) begin
+      reset_due = edge_number + segment;
     end
     in_index++;
     beats_in_total++;
@@ -687,14 +715,20 @@ module lecco_fdu_tb;
       default: begin
       end
     endcase
+    if (reset_due >= 0 && cycle >= reset_due) begin
+      reset_due = -1;
+      reset_request = 1'b1;
+    end
     if (reset_request && phase != PHASE_RESET) begin
       reset_request = 1'b0;
       reset_count++;
       rst_n = 1'b0;
       phase = PHASE_RESET;
       reset_edges = 0;
-      reset_length = (reset_count == 1) ? RESET_MIN_CYCLES : RESET_LONG_CYCLES;
-      $display("reset %0d: rst_n low at %0.1fns for %0d cycles", reset_count, $realtime, reset_length);
+      reset_length = (reset_count == 1 || test_name == "reset_sweep") ? RESET_MIN_CYCLES : RESET_LONG_CYCLES;
+      if (test_name != "reset_sweep") begin
+        $display("reset %0d: rst_n low at %0.1fns for %0d cycles", reset_count, $realtime, reset_length);
+      end
     end
     if (phase == PHASE_RUN && segment == segments - 1 && in_index >= in_count && out_index >= out_count) begin
       phase = PHASE_TAIL;

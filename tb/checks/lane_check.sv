@@ -46,8 +46,9 @@ module lane_check #(
   task automatic load_traces(input int segment);
     string recip_file;
     string operand_file;
-    recip_file = case_file("recip", segment);
-    operand_file = case_file("operands", segment);
+    // A run that repeats one case reads the traces of segment 0 again at every segment
+    recip_file = case_file("recip", lecco_fdu_tb.repeat_case ? 0 : segment);
+    operand_file = case_file("operands", lecco_fdu_tb.repeat_case ? 0 : segment);
     loaded_segment = segment;
     recip_count = 0;
     operand_count = 0;
