@@ -49,7 +49,8 @@
       "+test=numeric",
       "+test=odd",
       "+test=single_joint",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=halves"
     ]
   },
   "spec": "doc/plan.rst",

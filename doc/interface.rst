@@ -178,6 +178,14 @@ ignored. A read of a memory space returns 0. Configuration packets wait at the i
 flight, that is until the last beat of its answer has been taken, so a configuration can never
 change under a running horizon.
 
+A bank write stores the value in the half of the word that bit 80 selects and leaves the other
+half as it was. In the joint-transform, articulated-inertia and intermediate banks, half 0 serves
+the even knots of a horizon and half 1 the odd knots, so a base vector written to one half applies
+to one knot of every pair. The transform builder rewrites every word of the joint-transform and
+articulated-inertia banks that a horizon reads before the sweep reads it, so configuration writes
+to banks 1 to 5 change no answer. The one exception is the lone last knot of an odd horizon. Its
+half is not rewritten, and what the sweep computes from it is neither written nor flagged.
+
 The arm model (spatial inertias, fixed joint transforms, base acceleration) lives in the banks.
 Its layout is given in the specification (section Memory map); the reference model writes the
 configuration image that the testbench sends.

@@ -10,8 +10,8 @@ from arms import (
 )
 from fdu_model import Device, Sweep
 from fixed import ONE, to_fixed, to_unsigned
-from program import BANK_NUMBER, CLASS_BANKS, ONE as ONE_OPERAND, RECIP
-from layout import default_layout
+from program import BANK_NUMBER, CLASS_BANKS, ONE as ONE_OPERAND, RECIP, STORAGE
+from layout import default_layout, model_inertia_location, model_tree_location
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -348,6 +348,58 @@ def reset_sweep():
     return [beats]
 
 
+def builder_banks(arm, value):
+    """Writes of one value to both halves of every word that the transform builder owns for the
+    arm's joints in both slots: E and B in T0 and T1, IA in the N banks."""
+    layout = default_layout()
+    writes = []
+    for name, fill in (("X", value), ("IA", -value)):
+        for joint in range(arm.joints):
+            for slot in range(2):
+                for element in STORAGE[name].elements:
+                    bank, word = layout.location(name, element, joint, slot)
+                    writes += [bank_write(bank, word, half, fill) for half in range(2)]
+    return writes
+
+
+def halves():
+    """Bank writes of one half, which must leave the other half of the word as it was.
+
+    Full-scale values are first written to the builder's banks. The builder rewrites what a horizon
+    reads, except the halves of the lone last knot of an odd horizon, whose results are not written
+    and whose flags are not set, so those values change no answer and set no flag. Then single
+    halves of model store words and of the base acceleration are rewritten, so that the two knots
+    of a pair see different base accelerations."""
+    arm = serial_arm(3, seed=18)
+    layout = default_layout()
+    beats = configure(arm, 2)
+    beats += packet(TYPE_CONFIG_WRITE, builder_banks(arm, to_fixed(255.0)))
+    beats += state(random_states(arm, 2, seed=9300))
+    beats += write_registers((REGISTER_KNOTS, 2))
+    beats += state(random_states(arm, 3, seed=9301))
+    beats += read_register(REGISTER_STATUS)
+
+    # model store: I_1[0][0] alone (half 0), then E_T of joint 2 row 0 column 1 alone (half 1)
+    changes = []
+    word, half = model_inertia_location(1, 0)
+    assert half == 0
+    changes.append(bank_write("M", word, 0, arm.inertia_fixed(1)[0][0] + to_fixed(0.01)))
+    word, half = model_tree_location(2, 1)
+    assert half == 1
+    changes.append(bank_write("M", word, 1, to_fixed(0.2)))
+
+    # base acceleration of knot B alone: tilted gravity
+    for element, value in ((3, 1.5), (5, 9.5)):
+        bank, word = layout.location("a", element, 0, 0)
+        changes.append(bank_write(bank, word, 1, to_fixed(value)))
+    beats += packet(TYPE_CONFIG_WRITE, changes + [register_write(REGISTER_KNOTS, 1)])
+    same = random_states(arm, 1, seed=9302)
+    beats += state(same + same)
+    beats += state(random_states(arm, 2, seed=9303))
+    beats += read_register(REGISTER_STATUS)
+    return [beats]
+
+
 SCENARIOS = {
     "workload": workload,
     "config": config,
@@ -358,6 +410,7 @@ SCENARIOS = {
     "odd": odd,
     "single_joint": single_joint,
     "reset_sweep": reset_sweep,
+    "halves": halves,
 }
 
 

@@ -227,6 +227,11 @@ module lecco_fdu_tb;
         repeat_case = 1'b1;
         seed = 32'h0000_1009;
       end
+      "halves": begin
+        gaps = 1'b1;
+        ready_mode = READY_RANDOM;
+        seed = 32'h0000_100B;
+      end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         finished = 1'b1;
