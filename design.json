@@ -50,6 +50,7 @@
       "+test=odd",
       "+test=single_joint",
       "+test=reset_sweep",
+      "+test=stream",
       "+test=halves"
     ]
   },

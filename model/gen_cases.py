@@ -348,6 +348,22 @@ def reset_sweep():
     return [beats]
 
 
+def stream():
+    """Horizons back to back with the output always ready, so that the sweep takes a region while
+    the horizon before is still writing the other one."""
+    long_arm = serial_arm(5, seed=16)
+    short_arm = serial_arm(2, seed=17)
+    beats = configure(long_arm, 2)
+    for horizon in range(6):
+        beats += state(random_states(long_arm, 2, seed=9100 + horizon))
+    beats += read_register(REGISTER_STATUS)
+    beats += configure(short_arm, 3)
+    for horizon in range(4):
+        beats += state(random_states(short_arm, 3, seed=9200 + horizon))
+    beats += read_register(REGISTER_STATUS)
+    return [beats]
+
+
 def builder_banks(arm, value):
     """Writes of one value to both halves of every word that the transform builder owns for the
     arm's joints in both slots: E and B in T0 and T1, IA in the N banks."""
@@ -410,6 +426,7 @@ SCENARIOS = {
     "odd": odd,
     "single_joint": single_joint,
     "reset_sweep": reset_sweep,
+    "stream": stream,
     "halves": halves,
 }
 

@@ -227,6 +227,9 @@ module lecco_fdu_tb;
         repeat_case = 1'b1;
         seed = 32'h0000_1009;
       end
+      "stream": begin
+        seed = 32'h0000_100A;
+      end
       "halves": begin
         gaps = 1'b1;
         ready_mode = READY_RANDOM;
@@ -584,7 +587,7 @@ module lecco_fdu_tb;
             && edge_number - answer_first_edge[out_answer] > horizon_longest) begin
           horizon_longest = edge_number - answer_first_edge[out_answer];
         end
-        if (test_name == "workload") begin
+        if (test_name == "workload" || test_name == "stream") begin
           $display("answer %0d: first state beat at edge %0d, last acceleration beat at edge %0d, %0d cycles",
                    out_answer, answer_first_edge[out_answer], edge_number,
                    edge_number - answer_first_edge[out_answer]);
