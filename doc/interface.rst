@@ -249,7 +249,8 @@ Beats accepted in the cycles before the reset takes effect are lost, and an answ
 without ``out_last``. The solver's stream interface must therefore be reset together with this
 block. A reset also ends every horizon in flight, because every register is cleared. A state packet
 accepted before the reset gets no answer after it, and its sweep sets no flag after it, so
-``STATUS`` reads 0 after a reset until a horizon accepted after the reset sets a flag. Configuration registers return to their reset values; bank contents are kept but must be
+``STATUS`` reads 0 after a reset until a horizon accepted after the reset sets a flag.
+Configuration registers return to their reset values; bank contents are kept but must be
 rewritten before the next state packet, because the arm model is treated as unknown after reset.
 
 Requests that meet
