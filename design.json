@@ -48,7 +48,10 @@
       "+test=framing",
       "+test=numeric",
       "+test=odd",
-      "+test=single_joint"
+      "+test=single_joint",
+      "+test=reset_sweep",
+      "+test=stream",
+      "+test=halves"
     ]
   },
   "spec": "doc/plan.rst",
