@@ -1195,9 +1195,14 @@ module fdu_seq
 
   // Every lane of the pivot's knot loads its reciprocal register exactly RECIP_LATENCY edges after
   // the macro samples the pivot's address, the edge that loads pivot_line_q[2]. recip_loaded is
-  // registered at the load edge.
+  // registered at the load edge. A reset inside those 16 edges clears the reciprocal unit, so such
+  // a pivot is not checked.
   recip_load_on_time: assert property (@(posedge clk) disable iff (rst)
     !$past(pivot_line_q[2], RECIP_LATENCY)
+    || $past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4)
+    || $past(rst, 5) || $past(rst, 6) || $past(rst, 7) || $past(rst, 8)
+    || $past(rst, 9) || $past(rst, 10) || $past(rst, 11) || $past(rst, 12)
+    || $past(rst, 13) || $past(rst, 14) || $past(rst, 15) || $past(rst, 16)
     || recip_loaded == ($past(pivot_knot_line_q[2], RECIP_LATENCY) ? 4'b1100 : 4'b0011));
   recip_load_expected: assert property (@(posedge clk) disable iff (rst)
     recip_loaded == '0 || $past(pivot_line_q[2], RECIP_LATENCY));
