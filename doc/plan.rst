@@ -895,7 +895,8 @@ two before it. From here an RTL change needs a reason from a report, a review fi
 failing test, and CI runs coverage with the bench and mutants.
 
 The sweep organization of this revision is such a change, made for the failing figure
-``bench_horizon_cycles``. Its RTL is frozen again at commit a3ec4d4. It passes every bench run,
+``bench_horizon_cycles``. Its RTL is frozen again at commit a3ec4d4; one assertion of the sequencer
+was corrected after it (a reset inside the reciprocal's window), with the logic unchanged. It passes every bench run,
 the RTL's assertions and the lane checks, with line and branch coverage of 99.0% and 98.6% and 27
 of 30 mutants caught (``make ci`` at ea94955), and gives 51,448 logic cells and 5,788 flops.
 Placed at 7.40 ns in the previous outline with scan flops, clock gates, derate and uncertainty, it
