@@ -1,9 +1,8 @@
-# ROUND 1: SLEW ON LONG NETS
-# Round 0 (the base at 7.13 ns) meets setup and hold at both corners and fails only the slew
-# limit, on one net of run route-6: _098970_ (sg13g2_a21oi_2) drives u_bank_v1.wdata_q[37] about
-# 970 um away, 2.67 ns against 2.51 ns. Every driver of a net over its slew limit gets a buffer
-# next to its pin that takes over the net. Setup is then sized back where the buffer cost it, and
-# hold is checked at both corners.
+# ROUND 1: SLEW, THEN SETUP BY SIZING
+# Every driver of a net over its slew limit at 7.13 ns gets a buffer next to its pin that takes
+# over the net: on run route-6 a gate 970 um from a write-data register drove 2.67 ns against
+# 2.51 ns. Setup is then repaired by sizing and pin swaps only, so that the round adds no buffer
+# of its own on the paths, and hold is repaired at both corners.
 source [file join [file dirname [info script]] rounds.tcl]
 eco_open
 
