@@ -41,30 +41,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-source [need FASTROUTE_TCL]
-global_route -start_incremental
-
-# PARASITICS
-# Every net gets the placement estimate first, and the SPEF then replaces it on the routed nets.
-# The resizer re-estimates the nets that it changes. With the SPEF alone it judged them by
-# wire-load models, and the fanout buffers that repair_design added cost 1.37 ns of setup unseen
-# (run route-4). The estimate follows the start of incremental routing, which stops with
-# EST-0104 otherwise.
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-read_spef -corner slow [need REPAIR_SPEF_SLOW]
-read_spef -corner fast [need REPAIR_SPEF_FAST]
-
-figures before
-
 # REBUFFER CHAINS
 # Timing repair at global route can string rebuffer cells one after another on a side path: run
 # route-7 came to detailed routing with 37 of them in a row on a lane's accumulate path, which then
 # failed by 0.47 ns on their delay alone. Chains of four or more single-fanout rebuffer cells are
-# removed before the repair, which buffers those nets again only where they need it. The nets at
-# both ends of a chain are routed again.
-set ::reroute_insts {}
+# removed before the repair, which buffers those nets again only where they need it. They are
+# removed ahead of incremental routing, since the router stops with GRT-0703 when a buffer is
+# removed from a routed net; the nets at both ends lose their wires and are marked for routing
+# once incremental routing has started.
+set reroute_nets [dict create]
 proc remove_rebuffer_chains { } {
+  upvar reroute_nets reroute_nets
   set block [ord::get_db_block]
   set next [dict create]
   set has_previous [dict create]
@@ -84,6 +71,7 @@ proc remove_rebuffer_chains { } {
     }
   }
   set names {}
+  set ends {}
   set chains 0
   dict for {start following} $next {
     if { [dict exists $has_previous $start] } {
@@ -99,21 +87,68 @@ proc remove_rebuffer_chains { } {
     incr chains
     lappend names {*}$chain
     foreach iterm [[[[$block findInst $start] findITerm A] getNet] getITerms] {
-      lappend ::reroute_insts [[$iterm getInst] getName]
+      lappend ends [[$iterm getInst] getName]
     }
     foreach iterm [[[[$block findInst [lindex $chain end]] findITerm X] getNet] getITerms] {
-      lappend ::reroute_insts [[$iterm getInst] getName]
+      lappend ends [[$iterm getInst] getName]
     }
   }
   set line "rebuffer chains: $chains of four or more, [llength $names] cells removed"
   puts $::report $line
   utl::info FLW 607 $line
   # remove_buffers without arguments strips every buffer, the clock tree too.
-  if { [llength $names] > 0 } {
-    remove_buffers {*}$names
+  if { [llength $names] == 0 } {
+    return
   }
+  remove_buffers {*}$names
+  foreach name $ends {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
+        dict set reroute_nets [$net getName] $net
+      }
+    }
+  }
+  # The nets are renamed, so that sign-off's SPEF of the chains leaves them on the placement estimate.
+  set renamed [dict create]
+  dict for {name net} $reroute_nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    $net rename "${name}_unchained"
+    dict set renamed "${name}_unchained" $net
+  }
+  set reroute_nets $renamed
 }
 remove_rebuffer_chains
+
+source [need FASTROUTE_TCL]
+global_route -start_incremental
+
+# A pin taken off and put back marks each net of a removed chain for incremental routing.
+dict for {name net} $reroute_nets {
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# PARASITICS
+# Every net gets the placement estimate first, and the SPEF then replaces it on the routed nets.
+# The resizer re-estimates the nets that it changes. With the SPEF alone it judged them by
+# wire-load models, and the fanout buffers that repair_design added cost 1.37 ns of setup unseen
+# (run route-4). The estimate follows the start of incremental routing, which stops with
+# EST-0104 otherwise.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+read_spef -corner slow [need REPAIR_SPEF_SLOW]
+read_spef -corner fast [need REPAIR_SPEF_FAST]
+
+figures before
 
 # REPAIR
 repair_design -slew_margin [need SLEW_MARGIN] -cap_margin [need CAP_MARGIN] -verbose
@@ -363,18 +398,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name $::reroute_insts {
-  set inst [$block findInst $name]
-  if { $inst eq "NULL" } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
-      dict set nets [$net getName] $net
-    }
-  }
-}
 set destroyed 0
 dict for {name net} $nets {
   set wire [$net getWire]
@@ -389,5 +412,12 @@ utl::info FLW 601 $line
 
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc [need REPAIR_DRC]
+
+# Every net of a removed chain must have been routed again.
+dict for {name net} $reroute_nets {
+  if { [$block findNet $name] ne "NULL" && [$net getWire] eq "NULL" } {
+    utl::error FLW 608 "net $name of a removed rebuffer chain has no wire after routing"
+  }
+}
 close $report
 write_db [need REPAIR_OUT]
