@@ -95,7 +95,7 @@ proc remove_rebuffer_chains { } {
   }
   set line "rebuffer chains: $chains of four or more, [llength $names] cells removed"
   puts $::report $line
-  utl::info FLW 607 $line
+  utl::info FLW 609 $line
   # remove_buffers without arguments strips every buffer, the clock tree too.
   if { [llength $names] == 0 } {
     return
@@ -130,11 +130,10 @@ remove_rebuffer_chains
 source [need FASTROUTE_TCL]
 global_route -start_incremental
 
-# A pin taken off and put back marks each net of a removed chain for incremental routing.
+# Each net of a removed chain joins the nets of the incremental routing. Run route-7 showed that a
+# pin taken off and put back does not add it.
 dict for {name net} $reroute_nets {
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
+  grt::add_net_to_route $net
 }
 
 # PARASITICS
