@@ -41,17 +41,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+source [need FASTROUTE_TCL]
+global_route -start_incremental
+
 # REBUFFER CHAINS
 # Timing repair at global route can string rebuffer cells one after another on a side path: run
 # route-7 came to detailed routing with 37 of them in a row on a lane's accumulate path, which then
 # failed by 0.47 ns on their delay alone. Chains of four or more single-fanout rebuffer cells are
-# removed before the repair, which buffers those nets again only where they need it. They are
-# removed ahead of incremental routing, since the router stops with GRT-0703 when a buffer is
-# removed from a routed net; the nets at both ends lose their wires and are marked for routing
-# once incremental routing has started.
-set reroute_nets [dict create]
+# taken out before the repair, which buffers those nets again only where they need it. The loads
+# at a chain's end move to the net that drives it, and the chain's cells and nets are deleted.
+# remove_buffers stops here with GRT-0703, and a net that changes ahead of incremental routing is
+# not routed again (route-7's first two repair runs). The driving net is renamed, so that
+# sign-off's SPEF of its old route leaves it on the placement estimate.
+set unchained_nets {}
 proc remove_rebuffer_chains { } {
-  upvar reroute_nets reroute_nets
+  upvar unchained_nets unchained_nets
   set block [ord::get_db_block]
   set next [dict create]
   set has_previous [dict create]
@@ -70,8 +74,8 @@ proc remove_rebuffer_chains { } {
       dict set has_previous [[lindex $sinks 0] getName] 1
     }
   }
-  set names {}
-  set ends {}
+
+  set removed 0
   set chains 0
   dict for {start following} $next {
     if { [dict exists $has_previous $start] } {
@@ -85,56 +89,39 @@ proc remove_rebuffer_chains { } {
       continue
     }
     incr chains
-    lappend names {*}$chain
-    foreach iterm [[[[$block findInst $start] findITerm A] getNet] getITerms] {
-      lappend ends [[$iterm getInst] getName]
-    }
-    foreach iterm [[[[$block findInst [lindex $chain end]] findITerm X] getNet] getITerms] {
-      lappend ends [[$iterm getInst] getName]
-    }
-  }
-  set line "rebuffer chains: $chains of four or more, [llength $names] cells removed"
-  puts $::report $line
-  utl::info FLW 609 $line
-  # remove_buffers without arguments strips every buffer, the clock tree too.
-  if { [llength $names] == 0 } {
-    return
-  }
-  remove_buffers {*}$names
-  foreach name $ends {
-    set inst [$block findInst $name]
-    if { $inst eq "NULL" } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
-        dict set reroute_nets [$net getName] $net
+    incr removed [llength $chain]
+
+    set input_net [[[$block findInst $start] findITerm A] getNet]
+    set output_net [[[$block findInst [lindex $chain end]] findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
       }
     }
-  }
-  # The nets are renamed, so that sign-off's SPEF of the chains leaves them on the placement estimate.
-  set renamed [dict create]
-  dict for {name net} $reroute_nets {
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input_net
     }
-    $net clearGuides
-    $net rename "${name}_unchained"
-    dict set renamed "${name}_unchained" $net
+    foreach name $chain {
+      set inst [$block findInst $name]
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if { [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0 } {
+        odb::dbNet_destroy $output
+      }
+    }
+    if { [$input_net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$input_net getWire]
+    }
+    $input_net rename "[$input_net getName]_unchained"
+    lappend unchained_nets [$input_net getName]
   }
-  set reroute_nets $renamed
+  set line "rebuffer chains: $chains of four or more, $removed cells removed"
+  puts $::report $line
+  utl::info FLW 609 $line
 }
 remove_rebuffer_chains
-
-source [need FASTROUTE_TCL]
-global_route -start_incremental
-
-# Each net of a removed chain joins the nets of the incremental routing. Run route-7 showed that a
-# pin taken off and put back does not add it.
-dict for {name net} $reroute_nets {
-  grt::add_net_to_route $net
-}
 
 # PARASITICS
 # Every net gets the placement estimate first, and the SPEF then replaces it on the routed nets.
@@ -413,8 +400,9 @@ global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc [need REPAIR_DRC]
 
 # Every net of a removed chain must have been routed again.
-dict for {name net} $reroute_nets {
-  if { [$block findNet $name] ne "NULL" && [$net getWire] eq "NULL" } {
+foreach name $unchained_nets {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net getWire] eq "NULL" } {
     utl::error FLW 608 "net $name of a removed rebuffer chain has no wire after routing"
   }
 }
