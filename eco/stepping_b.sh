@@ -20,7 +20,10 @@ export LECCO_REVISION=b
 for file in 6_final.odb 6_final.sdc 1_2_yosys.v; do
   [ -s "$base/$file" ] || { echo "stepping_b: $base/$file is missing" >&2; exit 1; }
 done
-rm -rf "$b" "$reports" "$logs" build/signoff/b-round-*
+# STEPPING_B_RESUME=1 keeps the rounds that have their filled database and sign-off, and runs the rest.
+if [ -z "${STEPPING_B_RESUME:-}" ]; then
+  rm -rf "$b" "$reports" "$logs" build/signoff/b-round_*
+fi
 mkdir -p "$b" "$reports" "$logs"
 cp "$base/1_2_yosys.v" "$b/"
 # The flow's final report of the last round reads this copy of the base's constraints at 7.13 ns
@@ -38,10 +41,16 @@ round_signoff() {
   grep -E "^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF" "$reports/$1_signoff.txt"
 }
 
-round_signoff round_0 parasitics,slack,electrical,equiv
+if [ -z "${STEPPING_B_RESUME:-}" ] || [ ! -s build/signoff/b-round_0/report.json ]; then
+  round_signoff round_0 parasitics,slack,electrical,equiv
+fi
 previous=round_0
 for script in $(ls eco/round_[0-9]*.tcl 2>/dev/null | sort -V); do
   round=$(basename "$script" .tcl)
+  if [ -n "${STEPPING_B_RESUME:-}" ] && [ -s "$b/$round.odb" ] && [ -s "build/signoff/b-$round/report.json" ]; then
+    previous=$round
+    continue
+  fi
   parasitics="build/signoff/b-$previous/parasitics"
   for corner in slow_1p08V_125C fast_1p32V_m40C; do
     [ -s "$parasitics/$corner.spef" ] || { echo "stepping_b: no SPEF of $previous for $corner" >&2; exit 1; }
