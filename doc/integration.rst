@@ -4,9 +4,8 @@ Integration notes
 Lecco-FDU is one flat hard block, ``lecco_fdu``, placed south of the MPC solver. These notes give
 what the chip needs to place, connect, clock, reset and feed it. Both revisions share the outline,
 the pins, the macros, the grid and the clock tree; stepping B differs from the base only by the
-cells of its timing ECO rounds. Figures come from run ``route-6``, the routed block of the first organization's RTL; the revised
-RTL keeps the outline, pins, clock entry, scan ports and grid, and its own figures will replace
-these once it is routed.
+cells of its timing ECO rounds. Figures come from run ``route-7``, the routed block of the frozen
+RTL in its derived outline.
 
 Outline and keep-outs
 ---------------------
@@ -17,9 +16,9 @@ Outline and keep-outs
    * - Item
      - Value
    * - Die
-     - 2,447.04 x 1,640.52 um (4,014,418 um2), origin at the south-west corner
+     - 2,344.80 x 1,568.70 um (3,678,288 um2), origin at the south-west corner
    * - Core
-     - 10.08, 11.34 to 2,436.96, 1,629.18 um
+     - 10.08, 11.34 to 2,334.72, 1,557.36 um
    * - Routing inside the block
      - Metal1 to TopMetal1; TopMetal2 is free for the chip
    * - Macros
@@ -51,12 +50,12 @@ and west edges have no pins.
      - 152 stream pins, ``in_valid`` first, ``out_data[47]`` last
      - Metal4, 0.20 x 0.80 um
      - 4.32 um
-     - 897.60 to 1,549.92
+     - 846.24 to 1,498.56
    * - South
      - ``scan_in[0..7]``, ``rst_n``, ``clk``, ``scan_en``, ``scan_out[0..7]``, in this order
      - Metal4, 0.20 x 0.80 um
      - 9.60 um
-     - 1,137.12 to 1,309.92
+     - 1,086.24 to 1,259.04
 
 Timing at the pins
 ------------------
@@ -87,15 +86,19 @@ the pin, as the project's clock report reads it on the extracted routed database
      - Macro clock pins, mean
      - Macro lead
    * - slow (1.08 V, 125 C)
-     - 2.78 ns (2.46 to 3.35 ns)
-     - 0.90 ns
-     - 0.93 ns
-     - 1.90 ns
+     - 3.55 ns (2.33 to 4.67 ns)
+     - 2.34 ns
+     - 0.64 ns
+     - 2.87 ns
    * - fast (1.32 V, -40 C)
-     - 1.29 ns (1.15 to 1.59 ns)
-     - 0.44 ns
-     - 0.48 ns
-     - 0.83 ns
+     - 1.57 ns (1.08 to 2.03 ns)
+     - 0.95 ns
+     - 0.37 ns
+     - 1.18 ns
+
+The stream port registers have a mean insertion of 3.60 ns at slow and 1.59 ns at fast, with a
+spread of 1.01 ns and 0.42 ns (run ``route-7``). The spread at the slow corner is over sign-off's
+0.5 ns, which stands open.
 
 The chip's clock tree must balance the block's clock pin against this insertion delay, since the
 port budgets count from the mean register arrival.
@@ -111,7 +114,7 @@ again before the first state packet.
 Scan
 ----
 
-Eight chains of 805 or 806 flops (6,447 scan flops, run ``route-6``) are stitched by placement, chain ``n`` from
+Eight chains of 722 or 723 flops (5,777 scan flops, run ``route-7``) are stitched by placement, chain ``n`` from
 ``scan_in[n]`` to ``scan_out[n]``. Shift runs with ``scan_en`` high at 25 MHz; the scan ports keep a
 quarter of the 40 ns period (10 ns) outside the block. In functional mode the scan ports are
 timed against the core clock with 1.85 ns outside the block. No chain ends on a synchronizer's
@@ -121,13 +124,13 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, which run north-south over the whole die height:
-32 VSS straps at x = 23.68 + 75.6 k um and 32 VDD straps at x = 61.48 + 75.6 k um, each 2.2 um
-wide. Below them, Metal5 straps run east-west over the core and the macros, and Metal1 rails feed
+31 VSS straps at x = 22.58 + 75.6 k um and 31 VDD straps at x = 60.38 + 75.6 k um (west edges),
+each 2.2 um wide. Below them, Metal5 straps run east-west over the core and the macros, and Metal1 rails feed
 the rows. Nothing is drawn on TopMetal2.
 
 The chip grid must cross the block with TopMetal2 straps running east-west, VDD and VSS
 alternating, at a pitch of 100 um for each net (the first VDD strap 25 um and the first VSS strap
 75 um above the die's south edge), with a via at every crossing of a TopMetal1 strap of the same
-net. With the block fed only at these crossings, its own static drop is VDD 0.119% and VSS 0.122%
-on the workload (run ``route-6``, sign-off's IR-drop check). The limit of 3% per rail is shared
+net. With the block fed only at these crossings, its own static drop is 0.120% at most on the
+workload (run ``route-7``, sign-off's IR-drop check, 88.9 mW). The limit of 3% per rail is shared
 between the chip grid and the block, because their drops add, so the chip grid may take the rest.
