@@ -902,7 +902,9 @@ of 30 mutants caught (``make ci`` at ea94955), and gives 51,448 logic cells and 
 Placed at 7.40 ns in the previous outline with scan flops, clock gates, derate and uncertainty, it
 read WNS -0.27 ns, within 5% of the period. Review row 18 is met in the RTL by the lane select in
 the crossbar, and row 20 by the crossbar's spill register. The outline was derived again from this
-RTL (Floorplan).
+RTL (Floorplan). In that outline (run ``route-7``) detailed placement read -0.69 ns with an ideal
+clock, more than 5% of the period, and the placement estimate after the tree and its repair read
++0.20 ns.
 
 Timing exceptions and levels
 ----------------------------

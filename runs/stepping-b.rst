@@ -1,5 +1,45 @@
-Stepping B on route-6: timing ECO rounds at 7.13 ns
-===================================================
+Stepping B: timing ECO rounds at 7.13 ns
+========================================
+
+Stepping B is made from a copy of run ``route-7``'s routed base database by the rounds in
+``eco/`` (``eco/stepping_b.sh``), in a clone of route-7's results: rounds 0 and 1 at commit
+25129f3 with ``NUM_CORES=7``, round 2 at 3ac949a with ``NUM_CORES=8``, resumed after round 1
+(``STEPPING_B_RESUME=1``). Each round is signed off for timing in both modes at the slow,
+typical and fast corners, for the electrical rules, for equivalence with the frozen netlist and,
+from round 1 on, for the frozen items of ``signoff/b.toml`` (logic, pins, pin order, outline,
+clock tree). The rows are sign-off's.
+
+ROUND_TABLE
+
+Round 0 is the base at 7.13 ns: WNS -0.566 ns on 50 endpoints, TNS -4.381 ns. The worst path is
+the accumulator of lane 1 through the rebuffer chain that the base's post-route repair strung
+(``runs/route-7.rst``); the other misses are the lanes' multiplier and accumulator paths and lane
+writes into the banks. Round 0 also carries the base's capacitance pin (``fanout19097``, 313.6 fF)
+and macro-input slew pin (``u_bank_v2`` ``A_DIN[14]``, 0.620 ns).
+
+Round 1 (``eco/round_1.tcl``) put a buffer at the driver of the slew pin's net and sized against
+setup::
+
+    before  setup WNS -0.685 ns TNS -20.435 ns, hold WNS -0.015 ns, slew violations 1, capacitance violations 1
+    slew: buffer at the driver of u_bank_v2.wdata_q\[14\]
+    edited  setup WNS -0.456 ns TNS -1.197 ns, hold WNS 0.021 ns, slew violations 0, capacitance violations 1
+    cells added 5, removed 0, resized 139, moved 65; 319 nets to route, 314 wires removed
+
+Sizing could not reach the chain path (-0.430 ns at sign-off), and the capacitance pin stayed.
+The round's session, with both corners loaded, again read setup about 0.12 ns worse than sign-off.
+
+Round 2 (``eco/round_2.tcl``) took out the rebuffer chains of four or more cells, moving each
+chain's loads to its driving net, then ran the design-rule repair and sized against setup::
+
+ROUND2_LINES
+
+ROUND2_TEXT
+
+Earlier trial on route-6
+------------------------
+
+The round scripts were first tried on run ``route-6``, the first organization's RTL, where the
+base met 7.13 ns as it stood. That trial is not a release figure; its record follows.
 
 ``eco/stepping_b.sh`` (commit ffa8557) ran at ``NUM_CORES=6`` in the clone of run ``route-6``,
 on a copy of its routed base database (first organization's RTL, bc2a69f). Each round was signed

@@ -9,68 +9,63 @@ Tcl hooks.
 
 ![Routed lecco_fdu](runs/route.png)
 
-Routed and repaired database of run `route-6` (first organization's RTL, commits 25a528a and
-11fb92f): macros purple, lanes and reciprocal green, sequencer, crossbar and transform builder
-orange, ingress and egress blue, other cells grey, channel blockages hatched.
+Routed and repaired database of run `route-7` (RTL frozen at a3ec4d4, flow at 25129f3): macros
+purple, lanes and reciprocal green, sequencer, crossbar and transform builder orange, ingress and
+egress blue, other cells grey, channel blockages hatched.
 
-**Status: not signed off. The RTL was revised and is not frozen; the routed figures belong to the
-previous RTL.**
+**Status: not signed off.** Neither revision gives SIGNOFF PASS yet. Every open item stands in
+`signoff/pending` with its figure and cause.
 
-- The sweep was reorganized (two lanes per knot, banks as the requirements assign them, the 21
-  unique values of each symmetric inertia). The model meets the budget (7,100 sweep cycles for
-  8 knots of 8 joints, 110.9 a joint and knot), the plan was reviewed again (rows 17 to 23 of
-  the design review), and the new RTL passes all 8 bench runs with `bench_horizon_cycles` at
-  7,780 against 8,448. Coverage and mutants pass in CI. It has not been placed with timing or
-  routed; review rows 18 and 20 are open, so the RTL is not frozen.
-- Run `route-6` closed the flow's own classes on the first organization's RTL (frozen at
-  bc2a69f): SIGNOFF FAIL with 24 checks passed. Setup +0.305 ns and hold +0.052 ns at 7.40 ns,
-  DRC clean in the main decks, LVS clean, the netlist matches the RTL, no hold cell at a macro
-  input. Open in that run: one slew net, four clock pins over 150 ps at the typical corner, and
-  the throughput of that RTL (47,843).
-- Stepping B was tried on route-6's database by the scripted ECO rounds (`eco/`): the base meets
-  7.13 ns as it stands (round 0, +0.035 ns), and round 1 buffers the one slew net with 71
-  instances touched. The whole sign-off of that database gave SIGNOFF FAIL with 26 checks passed:
-  power and IR drop need the workload run at 7.13 ns, the goals failed on that RTL's throughput
-  and on a misnamed instance goal (fixed after the run), and the clock-pin slew is open. See
-  `runs/stepping-b.rst`.
+- The revised sweep organization is frozen (RTL at a3ec4d4, one assertion corrected at 63e7674
+  with the logic unchanged). It passes all 11 bench runs with `bench_horizon_cycles` at 7,780
+  against 8,448, coverage of 99.0% of lines and 98.6% of branches, and catches 27 of 30 mutants
+  (18 of 20 in control logic). Five mutants survive and are listed.
+- The outline was derived again at RTL freeze for 52% at floorplan: a die of 2,344.80 x
+  1,568.70 um (3,678,288 um2 against the limit of 4,014,500).
+- Run `route-7` routed the block in that outline with no global-route overflow and no router
+  violation, DRC clean in the main decks, LVS clean, IR drop 0.120%. Sign-off of the base gave
+  SIGNOFF FAIL with 25 checks passed. Open: setup -0.296 ns at 7.40 ns on three bits of one
+  lane's accumulator, behind a chain of rebuffer cells that the post-route repair strung; one
+  capacitance and one macro-input slew pin; the skew of the stream port registers (0.865 ns
+  against 0.5 ns). See `runs/route-7.rst`.
+- Stepping B is made by the ECO rounds in `eco/` on a copy of route-7's database. ROUND_B_STATUS
+  See `runs/stepping-b.rst` for each round.
+- The base's hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at
+  both corners, SDC of each mode) were built by route-7's own checks. Stepping B's views, its
+  whole sign-off and `signoff run --release` were not run in this pass.
 
 ## Targets and measured results
 
 Timing is sign-off's, with extracted parasitics, 5% derate and the specification's uncertainty.
-Routed figures are of the first organization's RTL (run `route-6`); RTL figures of the revised
-RTL come from `make ci` at ea94955.
+Routed figures are of run `route-7` (flow at 25129f3 on the RTL frozen at a3ec4d4); stepping B's
+are of its rounds on that database.
 
 | Target | Limit | Base (7.40 ns) | Stepping B (7.13 ns) | Run | Commit |
 |---|---|---|---|---|---|
-| Testbench, 8 runs, revised RTL | all pass | 8 of 8, also with the RTL's assertions and the lane checks | same RTL | ci | ea94955 |
-| Line / branch coverage, revised RTL | 90% / 90% | 99.0% / 98.6% | | ci | ea94955 |
-| Mutants, all / control, revised RTL | 85% / 70% | 27 of 30 / 17 of 20 (survivors listed) | | ci | ea94955 |
-| `bench_horizon_cycles` | at most 8,448 | 7,780 (revised RTL); 47,843 (first RTL) | | ci / route-6 | ea94955 / bc2a69f |
-| Setup WNS, `func`, slow | 0 | +0.305 ns | +0.146 ns | route-6 / b-round-1 | 11fb92f / ffa8557 |
-| Setup WNS, `func`, fast; `shift` | 0 | +1.825; +1.557 ns | +1.825; +1.557 ns | route-6 / b-round-1 | 11fb92f / ffa8557 |
-| Hold WNS, fast / slow | 0 | +0.052 / +0.182 ns | +0.052 / +0.182 ns | route-6 / b-round-1 | 11fb92f / ffa8557 |
-| Slew / capacitance / fanout | Liberty's | 2 / 0 / 0 pins over (one net) | 0 / 0 / 0 | route-6 / b-round-1 | 11fb92f / ffa8557 |
-| Clock pin slew at typical | 150 ps | 4 pins at up to 171 ps | same tree | route-6 | 11fb92f |
-| Static IR drop, fed at the chip strap crossings | 3% per rail | VDD 0.119%, VSS 0.122% | | route-6 | 11fb92f |
-| Global-route overflow / router violations / antennas | 0 | 0 / 0 / 0 (`runs/congestion.png`) | | route-6 | 25a528a |
-| DRC (main decks; extra decks not run) / LVS | 0 / clean | 0 / clean | | route-6 | 11fb92f |
-| Netlist against RTL (`rtl`) / equivalence | match / proved | match (10 of 22,579 points by simulation) / proved | equivalence proved | route-6 | 11fb92f |
-| Scan shift, every chain (own) | pass | 8 chains of 805 or 806, pass | pass | route-6 | 11fb92f |
-| Four-state reset after a random scan load (own) | no unknown control output | pass | pass | route-6 | 11fb92f |
-| Register insertion / skew, slow (own) | recorded | 2.78 / 0.90 ns | same tree | route-6 | 11fb92f |
-| Macro clock lead, slow / fast (own) | about 1.1 ns at slow | 1.90 / 0.83 ns | same tree | route-6 | 11fb92f |
-| Hold cells at macro inputs (own) | at most 500 | 0 (408 hold cells in all) | | route-6 | 11fb92f |
-| Logic cells after synthesis | 64,000 x 1.5 | 51,448 (revised RTL); 46,485 (first RTL) | | RTL synthesis / route-6 | a3ec4d4 / 25a528a |
-| Utilization, cells and macros over the core (own) | 52% at floorplan | 47.6% at floorplan (revised RTL); 52.4% routed (first RTL) | | ci / route-6 | ea94955 / 11fb92f |
-| Die area | at most 4,014,500 um2 | 4,014,418 um2 (2,447.04 x 1,640.52 um) | same outline | route-6 | 11fb92f |
-| Power on the workload | recorded | 112.6 mW | | route-6 | 11fb92f |
-| Stepping B, instances added, removed, resized, moved | at most 1,000 | | 71 (1 added, 46 resized, 24 moved, 0 removed), in one round | b-round-1 | ffa8557 |
-
-## Tools
-
-The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts
-in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), the IHP SG13G2 kit in `$PDK_ROOT`,
-Verilator 5, Icarus Verilog, KLayout and Python 3 with NumPy.
+| Testbench, 11 runs | all pass | 11 of 11, also with the RTL's assertions and the lane checks | same RTL | route-7 | 25129f3 |
+| Line / branch coverage | 90% / 90% | 99.0% / 98.6% | | route-7 | 25129f3 |
+| Mutants, all / control | 85% / 70% | 27 of 30 / 18 of 20 (survivors listed) | | route-7 | 25129f3 |
+| `bench_horizon_cycles` | at most 8,448 | 7,780 | same RTL | route-7 | 25129f3 |
+| Setup WNS / TNS, `func`, slow | 0 | -0.296 ns / -0.696 ns, 3 endpoints | ROUND_B_SETUP | route-7 / ROUND_B_RUN | 25129f3 / ROUND_B_COMMIT |
+| Setup WNS, `func` fast; `shift` slow | 0 | +1.826; +1.568 ns | ROUND_B_FAST | route-7 / ROUND_B_RUN | 25129f3 / ROUND_B_COMMIT |
+| Hold WNS, fast / slow | 0 | +0.020 / +0.108 ns | ROUND_B_HOLD | route-7 / ROUND_B_RUN | 25129f3 / ROUND_B_COMMIT |
+| Slew / capacitance / fanout | Liberty's | 1 / 1 / 0 pins over | ROUND_B_ELEC | route-7 / ROUND_B_RUN | 25129f3 / ROUND_B_COMMIT |
+| Clock pin slew at typical | 150 ps | 97 ps | same tree | route-7 | 25129f3 |
+| Stream port register skew, slow / typical | 0.5 ns | 0.865 / 0.520 ns | same tree | route-7 | 25129f3 |
+| Static IR drop, fed at the chip strap crossings | 3% per rail | 0.120% | not run | route-7 | 25129f3 |
+| Global-route overflow / router violations / antennas | 0 | 0 / 0 / 0 (`runs/congestion.png`) | | route-7 | 25129f3 |
+| DRC (main decks; extra decks not run) / LVS | 0 / clean | 0 / clean | not run | route-7 | 25129f3 |
+| Netlist against RTL (`rtl`) / equivalence | match / proved | match (6 of 20,595 points by simulation) / proved | equivalence proved in every round | route-7 / ROUND_B_RUN | 25129f3 |
+| Scan shift, every chain (own) | pass | 8 chains of 722 or 723, pass | not run | route-7 | 25129f3 |
+| Four-state reset after a random scan load (own) | no unknown control output | pass | not run | route-7 | 25129f3 |
+| Register insertion / skew, slow (own) | recorded | 3.55 / 2.34 ns | same tree | route-7 | 25129f3 |
+| Macro clock lead, slow / fast (own) | about 1.1 ns at slow | 2.87 / 1.18 ns | same tree | route-7 | 25129f3 |
+| Hold cells at macro inputs (own) | at most 500 | 0 (770 hold cells in all) | | route-7 | 25129f3 |
+| Logic cells after synthesis | 64,000 x 1.5 | 51,438 | same netlist | route-7 | 25129f3 |
+| Utilization, cells and macros over the core (own) | 52% at floorplan | 52.0% at floorplan, 57.6% routed | | route-7 | 25129f3 |
+| Die area | at most 4,014,500 um2 | 3,678,288 um2 (2,344.80 x 1,568.70 um) | same outline | route-7 | 25129f3 |
+| Power on the workload | recorded | 88.9 mW | not run | route-7 | 25129f3 |
+| Stepping B, instances added, removed, resized, moved | at most 1,000 | | ROUND_B_CELLS | ROUND_B_RUN | ROUND_B_COMMIT |
 
 ## Use
 
@@ -84,7 +79,7 @@ with its constraint and floorplan checks, and `signoff run --early` on the place
 | `make ci` | the checks above |
 | `make signoff NUM_CORES=8` | both revisions: the base flow to GDS with the post-route repair, then stepping B's ECO rounds (`eco/stepping_b.sh`); for each, `signoff run signoff/lecco_fdu.toml -D variant=... --record` and the own checks; about 5 hours on this machine |
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty of each corner, SDC of each mode, for both revisions, in `build/handoff/base` and `build/handoff/b` |
-| `make stepping-b` | the stepping-B ECO rounds on a copy of the routed base database, signed off round by round |
+| `make stepping-b` | the stepping-B ECO rounds on a copy of the routed base database, signed off round by round; with `STEPPING_B_RESUME=1`, rounds that have their database and sign-off are kept |
 | `make own-checks` | hand-off views, bench with assertions, scan shift, four-state reset and their bad-input tests, utilization, clock report |
 | `make finish` | the flow to `6_final.odb` and `6_final.gds` (stages: `place`, `cts`, `global-route`, `route`, then the post-route repair of `flow/repair.sh` against sign-off's extraction) |
 | `make model` | regenerates `rtl/fdu_program_rom.sv` and `tests/cases/` from the model |
