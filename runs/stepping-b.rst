@@ -9,7 +9,40 @@ typical and fast corners, for the electrical rules, for equivalence with the fro
 from round 1 on, for the frozen items of ``signoff/b.toml`` (logic, pins, pin order, outline,
 clock tree). The rows are sign-off's.
 
-ROUND_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS / TNS, func slow
+     - Failing endpoints
+     - Hold WNS, fast / slow
+     - Added, removed, resized, moved (round, session count)
+     - Total against the base (sign-off's count)
+     - What limited it
+   * - 0 (the base at 7.13 ns)
+     - -0.566 ns / -4.381 ns
+     - 50
+     - +0.020 / +0.108 ns
+     - 0
+     - 0
+     - lane 1's accumulator behind a rebuffer chain; one capacitance and one slew pin
+   * - 1 (``eco/round_1.tcl``)
+     - -0.430 ns / -1.036 ns
+     - 4
+     - +0.019 / +0.107 ns
+     - 5, 0, 139, 65
+     - 209 (5, 0, 139, 65)
+     - the rebuffer chain, which sizing cannot shorten; the capacitance pin
+   * - 2 (``eco/round_2.tcl``)
+     - -0.369 ns / -0.630 ns
+     - 3
+     - +0.019 / +0.113 ns
+     - 11, 66, 19, 6
+     - 291 (16, 66, 146, 63)
+     - lane 2's write data into bank ``N0`` across the core; electrical rules clean
+
+Setup in ``shift`` is +1.568 ns slow and +1.826 ns fast in every round. Equivalence with the
+frozen netlist and the frozen items pass in rounds 1 and 2.
 
 Round 0 is the base at 7.13 ns: WNS -0.566 ns on 50 endpoints, TNS -4.381 ns. The worst path is
 the accumulator of lane 1 through the rebuffer chain that the base's post-route repair strung
@@ -31,9 +64,26 @@ The round's session, with both corners loaded, again read setup about 0.12 ns wo
 Round 2 (``eco/round_2.tcl``) took out the rebuffer chains of four or more cells, moving each
 chain's loads to its driving net, then ran the design-rule repair and sized against setup::
 
-ROUND2_LINES
+    before  setup WNS -0.546 ns TNS -3.359 ns, hold WNS -0.017 ns, slew violations 0, capacitance violations 1
+    rebuffer chain: 18 cells from rebuffer19354 removed, loads on _016848__unchained
+    rebuffer chain: 35 cells from rebuffer19323 removed, loads on net19323_unchained
+    rebuffer chains: 66 cells removed
+    unchained setup WNS -0.134 ns TNS -1.752 ns, hold WNS -0.017 ns, slew violations 0, capacitance violations 1
+    edited  setup WNS 0.002 ns TNS 0.000 ns, hold WNS 0.020 ns, slew violations 0, capacitance violations 0
+    cells added 11, removed 66, resized 19, moved 6; 63 nets to route, 52 wires removed
 
-ROUND2_TEXT
+Five chains went (66 cells), the accumulator path met, and the capacitance pin was repaired, so
+the electrical rules pass. Sign-off read -0.369 ns on three endpoints where the session read
++0.002 ns: the worst path is now a lane write of lane 2 into the write-data register of ``N0``,
+the one lane-written bank in the west column, whose nets were routed again in this round and
+came out longer than the session's placement estimate. Its fix is a buffer on that long net at
+the lane side, or a move of the write-data register toward the lanes, in a third round; it was
+not run for lack of time. Stepping B is therefore not signed off; 291 of the 1,000 instances are
+used. The last round's detailed route after reloading found 145 violations before it converged to
+none, and one antenna round was needed.
+
+The whole sign-off of variant ``b`` (DRC, LVS, power and IR drop at 7.13 ns, the goals), its
+hand-off views and its own checks were not run in this pass.
 
 Earlier trial on route-6
 ------------------------

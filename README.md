@@ -28,7 +28,7 @@ egress blue, other cells grey, channel blockages hatched.
   lane's accumulator, behind a chain of rebuffer cells that the post-route repair strung; one
   capacitance and one macro-input slew pin; the skew of the stream port registers (0.865 ns
   against 0.5 ns). See `runs/route-7.rst`.
-- Stepping B is made by the ECO rounds in `eco/` on a copy of route-7's database. ROUND_B_STATUS
+- Stepping B is made by the ECO rounds in `eco/` on a copy of route-7's database. Two rounds took setup at 7.13 ns from -0.566 ns to -0.369 ns on three endpoints, with the electrical rules clean and 291 instances touched; it is not signed off.
   See `runs/stepping-b.rst` for each round.
 - The base's hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at
   both corners, SDC of each mode) were built by route-7's own checks. Stepping B's views, its
@@ -46,16 +46,16 @@ are of its rounds on that database.
 | Line / branch coverage | 90% / 90% | 99.0% / 98.6% | | route-7 | 25129f3 |
 | Mutants, all / control | 85% / 70% | 27 of 30 / 18 of 20 (survivors listed) | | route-7 | 25129f3 |
 | `bench_horizon_cycles` | at most 8,448 | 7,780 | same RTL | route-7 | 25129f3 |
-| Setup WNS / TNS, `func`, slow | 0 | -0.296 ns / -0.696 ns, 3 endpoints | ROUND_B_SETUP | route-7 / ROUND_B_RUN | 25129f3 / ROUND_B_COMMIT |
-| Setup WNS, `func` fast; `shift` slow | 0 | +1.826; +1.568 ns | ROUND_B_FAST | route-7 / ROUND_B_RUN | 25129f3 / ROUND_B_COMMIT |
-| Hold WNS, fast / slow | 0 | +0.020 / +0.108 ns | ROUND_B_HOLD | route-7 / ROUND_B_RUN | 25129f3 / ROUND_B_COMMIT |
-| Slew / capacitance / fanout | Liberty's | 1 / 1 / 0 pins over | ROUND_B_ELEC | route-7 / ROUND_B_RUN | 25129f3 / ROUND_B_COMMIT |
+| Setup WNS / TNS, `func`, slow | 0 | -0.296 ns / -0.696 ns, 3 endpoints | -0.369 ns / -0.630 ns, 3 endpoints (round 2; round 0 -0.566 ns) | route-7 / b-round-2 | 25129f3 / 3ac949a |
+| Setup WNS, `func` fast; `shift` slow | 0 | +1.826; +1.568 ns | +1.826; +1.568 ns | route-7 / b-round-2 | 25129f3 / 3ac949a |
+| Hold WNS, fast / slow | 0 | +0.020 / +0.108 ns | +0.019 / +0.113 ns | route-7 / b-round-2 | 25129f3 / 3ac949a |
+| Slew / capacitance / fanout | Liberty's | 1 / 1 / 0 pins over | 0 / 0 / 0 | route-7 / b-round-2 | 25129f3 / 3ac949a |
 | Clock pin slew at typical | 150 ps | 97 ps | same tree | route-7 | 25129f3 |
 | Stream port register skew, slow / typical | 0.5 ns | 0.865 / 0.520 ns | same tree | route-7 | 25129f3 |
 | Static IR drop, fed at the chip strap crossings | 3% per rail | 0.120% | not run | route-7 | 25129f3 |
 | Global-route overflow / router violations / antennas | 0 | 0 / 0 / 0 (`runs/congestion.png`) | | route-7 | 25129f3 |
 | DRC (main decks; extra decks not run) / LVS | 0 / clean | 0 / clean | not run | route-7 | 25129f3 |
-| Netlist against RTL (`rtl`) / equivalence | match / proved | match (6 of 20,595 points by simulation) / proved | equivalence proved in every round | route-7 / ROUND_B_RUN | 25129f3 |
+| Netlist against RTL (`rtl`) / equivalence | match / proved | match (6 of 20,595 points by simulation) / proved | equivalence proved in every round | route-7 / b-round-2 | 25129f3 |
 | Scan shift, every chain (own) | pass | 8 chains of 722 or 723, pass | not run | route-7 | 25129f3 |
 | Four-state reset after a random scan load (own) | no unknown control output | pass | not run | route-7 | 25129f3 |
 | Register insertion / skew, slow (own) | recorded | 3.55 / 2.34 ns | same tree | route-7 | 25129f3 |
@@ -65,7 +65,7 @@ are of its rounds on that database.
 | Utilization, cells and macros over the core (own) | 52% at floorplan | 52.0% at floorplan, 57.6% routed | | route-7 | 25129f3 |
 | Die area | at most 4,014,500 um2 | 3,678,288 um2 (2,344.80 x 1,568.70 um) | same outline | route-7 | 25129f3 |
 | Power on the workload | recorded | 88.9 mW | not run | route-7 | 25129f3 |
-| Stepping B, instances added, removed, resized, moved | at most 1,000 | | ROUND_B_CELLS | ROUND_B_RUN | ROUND_B_COMMIT |
+| Stepping B, instances added, removed, resized, moved | at most 1,000 | | 291 after 2 rounds (16 added, 66 removed, 146 resized, 63 moved) | b-round-2 | 3ac949a |
 
 ## Use
 

@@ -22,3 +22,6 @@ means the stage was not reached.
 | b-round-1 | ffa8557 | round 1, round sign-off at 7.13 ns, then whole sign-off of variant b | +0.146 | 0 | +0.052 | - | 0 (main decks), LVS clean | same, 71 instances touched | same | stepping-b.rst |
 | ci-revised | ea94955, `.ci/run` in a fresh clone; then `make place place-report` | global placement (CI), detailed placement and a global route for the report | -0.27 after detailed placement | -1.06 | not judged | 29 | - | 51,448 | 47.6% at floorplan | this table |
 | route-7 | 0e3afd5 flow to `5_route`, 25129f3 repair and sign-off, `make signoff` in a fresh clone (revised RTL, derived outline) | GDS, repair, whole sign-off, own checks | -0.296 | -0.696 | +0.020 | 0 | 0 (main decks), router 0 | 51,438 | 1.072 mm2 (52.0% at floorplan, 57.6% routed) | route-7.rst |
+| b-round-0 (route-7) | 25129f3, `eco/stepping_b.sh` on route-7's database | round sign-off at 7.13 ns | -0.566 | -4.381 | +0.020 | - | - | same | same | stepping-b.rst |
+| b-round-1 (route-7) | 25129f3 | round 1 and its sign-off at 7.13 ns | -0.430 | -1.036 | +0.019 | - | - | 209 instances touched | same | stepping-b.rst |
+| b-round-2 (route-7) | 3ac949a, resumed after round 1 | round 2 and its sign-off at 7.13 ns | -0.369 | -0.630 | +0.019 | - | - | 291 instances touched | same | stepping-b.rst |
