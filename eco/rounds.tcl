@@ -127,70 +127,12 @@ proc eco_close { } {
   write_db [need ECO_OUT]
 }
 
-# Chains of four or more single-fanout rebuffer cells are taken out: their loads move to the net
-# that drives the chain, and the chain's cells and nets are deleted. remove_buffers stops inside
-# incremental routing with GRT-0703. The driving net is renamed, so that the previous round's
-# SPEF of its old route leaves it on the placement estimate, and the SPEF is read again.
+# Rebuffer chains (flow/rebuffer_chains.tcl, shared with the base's post-route repair) are taken
+# out, and the SPEF is read again, which leaves the renamed driving nets on the placement estimate.
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow rebuffer_chains.tcl]
 proc eco_remove_rebuffer_chains { } {
-  set block [ord::get_db_block]
-  set next [dict create]
-  set has_previous [dict create]
-  foreach inst [$block getInsts] {
-    if { ![string match rebuffer* [$inst getName]] } {
-      continue
-    }
-    set sinks {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend sinks [$iterm getInst]
-      }
-    }
-    if { [llength $sinks] == 1 && [string match rebuffer* [[lindex $sinks 0] getName]] } {
-      dict set next [$inst getName] [[lindex $sinks 0] getName]
-      dict set has_previous [[lindex $sinks 0] getName] 1
-    }
-  }
-
-  set removed 0
-  dict for {start following} $next {
-    if { [dict exists $has_previous $start] } {
-      continue
-    }
-    set chain [list $start]
-    while { [dict exists $next [lindex $chain end]] } {
-      lappend chain [dict get $next [lindex $chain end]]
-    }
-    if { [llength $chain] < 4 } {
-      continue
-    }
-    set input_net [[[$block findInst $start] findITerm A] getNet]
-    set output_net [[[$block findInst [lindex $chain end]] findITerm X] getNet]
-    set loads {}
-    foreach iterm [$output_net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
-    }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-    foreach name $chain {
-      set inst [$block findInst $name]
-      set output [[$inst findITerm X] getNet]
-      odb::dbInst_destroy $inst
-      if { [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0 } {
-        odb::dbNet_destroy $output
-      }
-    }
-    if { [$input_net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$input_net getWire]
-    }
-    $input_net rename "[$input_net getName]_unchained"
-    lappend ::eco_unchained_nets [$input_net getName]
-    puts $::eco_report "rebuffer chain: [llength $chain] cells from $start removed, loads on [$input_net getName]"
-    incr removed [llength $chain]
-  }
+  lassign [remove_rebuffer_chains $::eco_report] removed chains renamed
+  lappend ::eco_unchained_nets {*}$renamed
   estimate_parasitics -placement
   read_spef -corner slow [need ECO_SPEF_SLOW]
   read_spef -corner fast [need ECO_SPEF_FAST]

@@ -42,7 +42,7 @@ route: global-route
 finish: route
 	$(MAKE) -f $(LECCO_ROOT)/flow/flow.mk $(FLOW_RESULTS)/6_final.gds
 
-REPAIR_SCRIPTS = $(addprefix $(LECCO_ROOT)/flow/,repair.sh post_route.tcl antennas.tcl)
+REPAIR_SCRIPTS = $(addprefix $(LECCO_ROOT)/flow/,repair.sh post_route.tcl rebuffer_chains.tcl antennas.tcl)
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(REPAIR_SCRIPTS)
 	FLOW_WORK_HOME=$(FLOW_WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
 	  bash $(LECCO_ROOT)/flow/repair.sh

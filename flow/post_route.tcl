@@ -1,5 +1,8 @@
 # One repair round against the parasitics that sign-off extracts from the routed layout, with both
-# corners loaded and each corner's SPEF read for it. New and resized cells are legalized with all
+# corners loaded and each corner's SPEF read for it. flow/repair.sh runs it twice (REPAIR_PASS):
+# "repair" on the routed database, with buffering, and "touch-up" on the result of the first, by
+# sign-off's extraction of that result, which takes out the rebuffer chains that the first pass's
+# timing repair strung and repairs setup by sizing and pin swaps only. New and resized cells are legalized with all
 # other cells locked, and only the nets whose pins changed or moved lose their wires before the
 # incremental global and detailed route. flow/antennas.tcl then repairs antennas and fills.
 
@@ -10,6 +13,10 @@ proc need { name } {
   return $::env($name)
 }
 
+set pass [need REPAIR_PASS]
+if { $pass ni { repair touch-up } } {
+  error "post_route: REPAIR_PASS is $pass, neither repair nor touch-up"
+}
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/scripts/corner_libs.tcl
 read_both_corners
@@ -19,7 +26,7 @@ read_sdc [need REPAIR_SDC]
 set_propagated_clock [all_clocks]
 set_dont_use [need DONT_USE_CELLS]
 
-set report [open [need REPAIR_REPORT] w]
+set report [open [need REPAIR_REPORT] a]
 proc figures { label } {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
@@ -44,84 +51,12 @@ foreach inst [$block getInsts] {
 source [need FASTROUTE_TCL]
 global_route -start_incremental
 
-# REBUFFER CHAINS
-# Timing repair at global route can string rebuffer cells one after another on a side path: run
-# route-7 came to detailed routing with 37 of them in a row on a lane's accumulate path, which then
-# failed by 0.47 ns on their delay alone. Chains of four or more single-fanout rebuffer cells are
-# taken out before the repair, which buffers those nets again only where they need it. The loads
-# at a chain's end move to the net that drives it, and the chain's cells and nets are deleted.
-# remove_buffers stops here with GRT-0703, and a net that changes ahead of incremental routing is
-# not routed again (route-7's first two repair runs). The driving net is renamed, so that
-# sign-off's SPEF of its old route leaves it on the placement estimate.
-set unchained_nets {}
-proc remove_rebuffer_chains { } {
-  upvar unchained_nets unchained_nets
-  set block [ord::get_db_block]
-  set next [dict create]
-  set has_previous [dict create]
-  foreach inst [$block getInsts] {
-    if { ![string match rebuffer* [$inst getName]] } {
-      continue
-    }
-    set sinks {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend sinks [$iterm getInst]
-      }
-    }
-    if { [llength $sinks] == 1 && [string match rebuffer* [[lindex $sinks 0] getName]] } {
-      dict set next [$inst getName] [[lindex $sinks 0] getName]
-      dict set has_previous [[lindex $sinks 0] getName] 1
-    }
-  }
-
-  set removed 0
-  set chains 0
-  dict for {start following} $next {
-    if { [dict exists $has_previous $start] } {
-      continue
-    }
-    set chain [list $start]
-    while { [dict exists $next [lindex $chain end]] } {
-      lappend chain [dict get $next [lindex $chain end]]
-    }
-    if { [llength $chain] < 4 } {
-      continue
-    }
-    incr chains
-    incr removed [llength $chain]
-
-    set input_net [[[$block findInst $start] findITerm A] getNet]
-    set output_net [[[$block findInst [lindex $chain end]] findITerm X] getNet]
-    set loads {}
-    foreach iterm [$output_net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
-    }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-    foreach name $chain {
-      set inst [$block findInst $name]
-      set output [[$inst findITerm X] getNet]
-      odb::dbInst_destroy $inst
-      if { [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0 } {
-        odb::dbNet_destroy $output
-      }
-    }
-    if { [$input_net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$input_net getWire]
-    }
-    $input_net rename "[$input_net getName]_unchained"
-    lappend unchained_nets [$input_net getName]
-  }
-  set line "rebuffer chains: $chains of four or more, $removed cells removed"
-  puts $::report $line
-  utl::info FLW 609 $line
-}
-remove_rebuffer_chains
+# REBUFFER CHAINS (flow/rebuffer_chains.tcl)
+source $root/flow/rebuffer_chains.tcl
+lassign [remove_rebuffer_chains $report] removed chains unchained_nets
+set line "rebuffer chains: $chains of four or more, $removed cells removed"
+puts $report $line
+utl::info FLW 609 $line
 
 # PARASITICS
 # Every net gets the placement estimate first, and the SPEF then replaces it on the routed nets.
@@ -135,6 +70,108 @@ read_spef -corner slow [need REPAIR_SPEF_SLOW]
 read_spef -corner fast [need REPAIR_SPEF_FAST]
 
 figures before
+
+# PORT REGISTER CLOCKS
+# Sign-off holds the registers on port paths within 0.5 ns of the mean clock arrival at every
+# corner (3% of the period or 500 ps, with macros). The tree builder balances free branches against
+# branches behind clock gates only coarsely: on run route-7 two leaves of the free tree, one with
+# in_ready and the ingress peek registers, one with out_valid, were clocked 0.70 to 0.86 ns before
+# the mean of 3.41 ns at the slow corner, while the other port registers lay within 0.13 ns of it.
+# In the first pass, each leaf net that clocks a port register more than 0.3 ns before the mean
+# (latest arrival, slow corner) gets delay cells between its driver and its loads, one at a time
+# until it is within 0.4 ns, and then a buffer that drives the leaf; the hold repair below follows.
+proc port_registers { } {
+  set clock_pins [dict create]
+  set inputs [get_ports -quiet {in_* out_*} -filter "direction == input"]
+  set outputs [get_ports -quiet {in_* out_*} -filter "direction == output"]
+  if { [llength $inputs] == 0 || [llength $outputs] == 0 } {
+    error "post_route: no stream ports found"
+  }
+  # The paths of one find_timing_paths are read before the next call, which frees them.
+  foreach side { from to } {
+    if { $side eq "from" } {
+      set paths [find_timing_paths -from $inputs -path_delay max -group_path_count 10000 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -to $outputs -path_delay max -group_path_count 10000 \
+        -endpoint_path_count 50 -unique_paths_to_endpoint]
+    }
+    foreach path $paths {
+      set pin [get_property $path [expr { $side eq "from" ? "endpoint" : "startpoint" }]]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+        if { [get_property $clock_pin is_clock] } {
+          dict set clock_pins [get_full_name $clock_pin] $clock_pin
+        }
+      }
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+proc mean_register_arrival { } {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+      continue
+    }
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  if { $count == 0 } {
+    error "post_route: no register clock pins"
+  }
+  return [expr { $sum / $count }]
+}
+
+proc balance_port_registers { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mean [mean_register_arrival]
+  set registers [port_registers]
+  set leaves [dict create]
+  set late 0
+  foreach pin $registers {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival > $mean + 0.3 } {
+      incr late
+    }
+    if { $arrival < $mean - 0.3 } {
+      set net [get_nets -of_objects $pin]
+      dict set leaves [get_full_name $net] $pin
+    }
+  }
+  set inserted 0
+  dict for {net_name pin} $leaves {
+    set before [get_property $pin arrival_max_rise]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    set xy [[sta::sta_to_db_pin $driver] getAvgXY]
+    set location [list [expr { [lindex $xy 1] / double($dbu) }] [expr { [lindex $xy 2] / double($dbu) }]]
+    set stages 0
+    while { [get_property $pin arrival_max_rise] < $mean - 0.4 && $stages < 3 } {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -location $location \
+        -buffer_name port_clock_delay_$inserted -net_name port_clock_net_$inserted
+      incr inserted
+      incr stages
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location $location \
+      -buffer_name port_clock_buffer_$inserted -net_name port_clock_net_$inserted
+    incr inserted
+    set line [format "port register clocks: leaf %s (%s) from %.3f to %.3f ns against a mean of %.3f ns, %d delay cells" \
+      $net_name [get_full_name $pin] $before [get_property $pin arrival_max_rise] $mean $stages]
+    puts $::report $line
+    utl::info FLW 610 $line
+  }
+  set line [format "port register clocks: %d port registers, mean arrival %.3f ns, %d leaves delayed, %d registers more than 0.3 ns late" \
+    [llength $registers] $mean [dict size $leaves] $late]
+  puts $::report $line
+  utl::info FLW 611 $line
+}
+if { $pass eq "repair" } {
+  balance_port_registers
+}
 
 # REPAIR
 repair_design -slew_margin [need SLEW_MARGIN] -cap_margin [need CAP_MARGIN] -verbose
@@ -329,7 +366,14 @@ proc split_fanout_violators { } {
   utl::info FLW 606 $line
 }
 
-repair_timing -setup -setup_margin [need SETUP_MARGIN] -verbose
+# SETUP AND HOLD
+# The touch-up pass repairs setup by sizing and pin swaps alone, so that it strings no new chain.
+if { $pass eq "repair" } {
+  repair_timing -setup -setup_margin [need SETUP_MARGIN] -verbose
+} else {
+  repair_timing -setup -setup_margin [need SETUP_MARGIN] -sequence "sizeup,swap" -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal -verbose
+}
 repair_timing -hold -hold_margin [need HOLD_MARGIN] -verbose
 
 # DESIGN RULES AFTER THE TIMING REPAIR
