@@ -11,8 +11,6 @@ puts $::eco_report "rebuffer chains: $removed cells removed"
 eco_figures unchained
 
 repair_design -slew_margin 15 -cap_margin 15 -verbose
-repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.02 -verbose
+eco_size_setup_and_hold
 
 eco_close
