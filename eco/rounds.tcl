@@ -115,7 +115,21 @@ proc eco_close { } {
   puts $::eco_report $line
   utl::info FLW 701 $line
 
-  global_route -end_incremental
+  # Route-7's round 3 stopped here with GRT-0116 (congestion) after resizing 15 cells and moving 8
+  # near lane 2. The incremental route is let finish with the congestion written to a report; its
+  # overflow is counted into the round's report, and the detailed route and sign-off's routing
+  # and DRC checks judge the result.
+  set congestion "[need ECO_REPORT].congestion.rpt"
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+  set overflow 0
+  if { [file exists $congestion] } {
+    set channel [open $congestion r]
+    set overflow [regexp -all -line {^\s*violation type: Horizontal congestion|^\s*violation type: Vertical congestion} [read $channel]]
+    close $channel
+  }
+  set line "incremental global route: $overflow congestion markers"
+  puts $::eco_report $line
+  utl::info FLW 702 $line
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc [need ECO_DRC]
   foreach name $::eco_unchained_nets {
     set net [$block findNet $name]
