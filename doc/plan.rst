@@ -697,6 +697,16 @@ registers have to spare. Hold cells mend what the lead leaves, within a budget o
 pin channels; the fallback, if the lead falls well short, is to launch the macro inputs from
 falling-edge registers.
 
+The tree stage also buffers register-tree wires over 200 um (``repair_clock_nets``), which keeps
+the clock-pin slew within 150 ps at the typical corner (route-6 had 171 ps where a leaf buffer's
+sinks spread along a macro edge). The tree builder balances the free branches only coarsely
+against the branches behind clock gates, which carry most registers: in run route-7 two leaves of
+the free tree with stream port registers (``in_ready`` and the ingress peek registers;
+``out_valid`` and the egress taken flag) were clocked 0.70 to 0.86 ns before the mean of 3.41 ns
+at the slow corner, against sign-off's 0.5 ns for port registers. The post-route repair delays such
+a leaf with a delay cell (``sg13g2_dlygate4sd3_1``) and a buffer that drives its sinks, until it is
+within 0.4 ns of the mean by extraction; hold repair follows.
+
 After the tree the SDC is read again, so that port delays count from the mean clock arrival, and
 setup and hold are repaired at both corners. ``scripts/clock_report.tcl`` reports, for one corner
 a session, the insertion delay and skew among registers, the macro lead (mean and worst), the
@@ -841,15 +851,28 @@ the p-well between a macro's n-well and the cells' n-well stays above the 1.8 um
 The repairs after placement, the tree and global routing hold slew and capacitance to 80% of the
 Liberty limits, because routed wires come out longer than the global-route estimate.
 
-The routed database then gets one repair round against sign-off's own extraction, as the last
-stage of the flow (``flow/repair.sh``, which replaces the flow's finish stage). With both corners
-loaded and each corner's SPEF read, slew and capacitance are repaired with 15% margin, setup with
-the flow's 0.2 ns margin, which is kept for stepping B, and hold with 0.02 ns. A second pass of the design-rule repair follows the timing repair,
-because hold cells and unbuffering leave new slew and fanout misses. New and resized cells are
-legalized with every other cell locked, only the nets whose pins changed lose their wires, and
-global and detailed routing run incrementally, with antenna repair and fill after. The flow's
-final report and GDS steps then write ``6_final`` of the variant, which sign-off, the own checks
-and the hand-off views read.
+The routed database then gets two repair passes against sign-off's own extraction, as the last
+stage of the flow (``flow/repair.sh``, which replaces the flow's finish stage). Each pass loads
+both corners, reads each corner's SPEF of the database that it starts from, legalizes new and
+resized cells with every other cell locked, takes the wires off only the nets whose pins changed
+or moved, and routes them again incrementally.
+
+- The repair pass starts from ``5_route``. It takes out chains of four or more single-fanout
+  rebuffer cells that the global-route repair strung (``flow/rebuffer_chains.tcl``), delays the
+  clock leaves of stream port registers that arrive more than 0.3 ns before the mean register
+  arrival at the slow corner (a delay cell and a buffer between the leaf driver and its loads, see
+  Clock tree), and repairs slew and capacitance with 15% margin, setup with the flow's 0.2 ns
+  margin, which is kept for stepping B, and hold with 0.02 ns. A second design-rule pass follows the
+  timing repair, because hold cells and unbuffering leave new slew and fanout misses.
+- The touch-up pass starts from sign-off's extraction of the repair pass's routes. Its nets that
+  the repair pass added were judged there by the placement estimate and can come out longer, and
+  its own timing repair strings rebuffer chains as well (route-7: 36 cells on one accumulator
+  path, -0.296 ns at sign-off). It takes those chains out, repairs the design rules again with the
+  same margins, and repairs setup by sizing and pin swaps only, so that it adds no buffer on a
+  timing path, and hold as before.
+
+Antenna repair and fill follow, and the flow's final report and GDS steps then write ``6_final``
+of the variant, which sign-off, the own checks and the hand-off views read.
 
 The tree stage estimates clock wires as Metal4 and leaves hold at the macro inputs to the repairs
 after global and detailed routing. The placement estimate reads the long wires of the macro
