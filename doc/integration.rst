@@ -4,8 +4,9 @@ Integration notes
 Lecco-FDU is one flat hard block, ``lecco_fdu``, placed south of the MPC solver. These notes give
 what the chip needs to place, connect, clock, reset and feed it. Both revisions share the outline,
 the pins, the macros, the grid and the clock tree; stepping B differs from the base only by the
-cells of its timing ECO rounds. Figures come from run ``route-7``, the routed block of the frozen
-RTL in its derived outline.
+cells of its timing ECO rounds and by the four delayed clock leaves of the port registers, which
+the base's post-route repair adds and stepping B keeps. Figures come from run ``route-8``, the
+routed block of the frozen RTL in its derived outline after the two-pass post-route repair.
 
 Outline and keep-outs
 ---------------------
@@ -96,9 +97,11 @@ the pin, as the project's clock report reads it on the extracted routed database
      - 0.37 ns
      - 1.18 ns
 
-The stream port registers have a mean insertion of 3.60 ns at slow and 1.59 ns at fast, with a
-spread of 1.01 ns and 0.42 ns (run ``route-7``). The spread at the slow corner is over sign-off's
-0.5 ns, which stands open.
+The 154 stream port registers lie within 3.44 to 3.68 ns at slow and 1.54 to 1.64 ns at fast
+(run ``route-8``); sign-off reads them 0.188 ns from the mean register arrival at most, against
+its 0.5 ns. Four leaves of the free register tree that clock port registers (``in_ready``, the
+ingress peek registers, ``out_valid`` and the egress taken flag) each carry a delay cell and a
+buffer that the post-route repair put there to bring them to the mean.
 
 The chip's clock tree must balance the block's clock pin against this insertion delay, since the
 port budgets count from the mean register arrival.
@@ -114,7 +117,7 @@ again before the first state packet.
 Scan
 ----
 
-Eight chains of 722 or 723 flops (5,777 scan flops, run ``route-7``) are stitched by placement, chain ``n`` from
+Eight chains of 722 or 723 flops (5,777 scan flops, run ``route-8``) are stitched by placement, chain ``n`` from
 ``scan_in[n]`` to ``scan_out[n]``. Shift runs with ``scan_en`` high at 25 MHz; the scan ports keep a
 quarter of the 40 ns period (10 ns) outside the block. In functional mode the scan ports are
 timed against the core clock with 1.85 ns outside the block. No chain ends on a synchronizer's
@@ -131,6 +134,6 @@ the rows. Nothing is drawn on TopMetal2.
 The chip grid must cross the block with TopMetal2 straps running east-west, VDD and VSS
 alternating, at a pitch of 100 um for each net (the first VDD strap 25 um and the first VSS strap
 75 um above the die's south edge), with a via at every crossing of a TopMetal1 strap of the same
-net. With the block fed only at these crossings, its own static drop is 0.120% at most on the
-workload (run ``route-7``, sign-off's IR-drop check, 88.9 mW). The limit of 3% per rail is shared
+net. With the block fed only at these crossings, its own static drop is 0.1205% at most on the
+workload (run ``route-8``, sign-off's IR-drop check, 88.9 mW at 7.40 ns). The limit of 3% per rail is shared
 between the chip grid and the block, because their drops add, so the chip grid may take the rest.
