@@ -1,10 +1,22 @@
 Stepping B: timing ECO rounds at 7.13 ns
 ========================================
 
-Stepping B is made from a copy of run ``route-7``'s routed base database by the rounds in
-``eco/`` (``eco/stepping_b.sh``), in a clone of route-7's results: rounds 0 and 1 at commit
+Stepping B is made from a copy of the base's routed database by the rounds in ``eco/``
+(``eco/stepping_b.sh``). Round 0 is the base database timed at 7.13 ns; round N starts from
+sign-off's extraction of round N-1, makes its edits, routes them incrementally and repairs
+antennas, and is signed off for timing in both modes at the slow, typical and fast corners, for
+the electrical rules, for equivalence with the frozen netlist and for the frozen items of
+``signoff/b.toml`` (logic, pins, pin order, outline, clock tree). The rows are sign-off's.
+
+ROUTE8_SECTION
+
+Rounds on route-7
+-----------------
+
+The rounds first ran on a copy of run ``route-7``'s base database (``eco/stepping_b.sh``), in a
+clone of route-7's results: rounds 0 and 1 at commit
 25129f3 with ``NUM_CORES=7``, round 2 at 3ac949a with ``NUM_CORES=8``, resumed after round 1
-(``STEPPING_B_RESUME=1``). Each round is signed off for timing in both modes at the slow,
+(``STEPPING_B_RESUME=1``), and round 3 at f8923b0 with ``NUM_CORES=6``, resumed after round 2. Each round is signed off for timing in both modes at the slow,
 typical and fast corners, for the electrical rules, for equivalence with the frozen netlist and,
 from round 1 on, for the frozen items of ``signoff/b.toml`` (logic, pins, pin order, outline,
 clock tree). The rows are sign-off's.
@@ -40,6 +52,13 @@ clock tree). The rows are sign-off's.
      - 11, 66, 19, 6
      - 291 (16, 66, 146, 63)
      - lane 2's write data into bank ``N0`` across the core; electrical rules clean
+   * - 3 (``eco/round_3.tcl``)
+     - +0.051 ns / 0
+     - 0
+     - +0.019 / +0.113 ns
+     - 1, 0, 15, 8
+     - 312 (17, 66, 159, 70)
+     - nothing in timing or electrical rules; equivalence and frozen items pass
 
 Setup in ``shift`` is +1.568 ns slow and +1.826 ns fast in every round. Equivalence with the
 frozen netlist and the frozen items pass in rounds 1 and 2.
@@ -76,14 +95,27 @@ Five chains went (66 cells), the accumulator path met, and the capacitance pin w
 the electrical rules pass. Sign-off read -0.369 ns on three endpoints where the session read
 +0.002 ns: the worst path is now a lane write of lane 2 into the write-data register of ``N0``,
 the one lane-written bank in the west column, whose nets were routed again in this round and
-came out longer than the session's placement estimate. Its fix is a buffer on that long net at
-the lane side, or a move of the write-data register toward the lanes, in a third round; it was
-not run for lack of time. Stepping B is therefore not signed off; 291 of the 1,000 instances are
-used. The last round's detailed route after reloading found 145 violations before it converged to
+came out longer than the session's placement estimate. The sign-off's path shows the cause: the write data leave
+lane 2's register through fanout buffers of the smallest size (``sg13g2_buf_1`` driving 157 and
+222 fF at 1.0 to 1.4 ns of slew), on nets that the round had routed again. The last round's detailed route after reloading found 145 violations before it converged to
 none, and one antenna round was needed.
 
-The whole sign-off of variant ``b`` (DRC, LVS, power and IR drop at 7.13 ns, the goals), its
-hand-off views and its own checks were not run in this pass.
+Round 3 (``eco/round_3.tcl``, the buffering of slew drivers and the sizing of round 1 as shared
+procedures, f8923b0) sized against sign-off's extraction of round 2's routes::
+
+    before  setup WNS -0.482 ns TNS -2.074 ns, hold WNS -0.017 ns, slew violations 0, capacitance violations 0
+    edited  setup WNS 0.000 ns TNS 0.000 ns, hold WNS 0.020 ns, slew violations 0, capacitance violations 0
+    cells added 1, removed 0, resized 15, moved 8; 35 nets to route, 0 wires removed
+    incremental global route: 0 congestion markers
+    antenna repair rounds: 0, nets over the ratio after them: 0
+
+Its first run stopped in the incremental global route with ``GRT-0116`` (congestion); the rounds
+now let that route finish with ``-allow_congestion`` and count its markers into the round's
+report, and the second run had none. Sign-off read setup +0.051 ns at 7.13 ns, hold +0.019 ns
+fast and +0.113 ns slow, electrical rules, equivalence and frozen items passing, 312 instances
+touched. The slack item failed only on the pending row of the open setup, which had nothing left
+to fail. The whole sign-off of variant ``b`` on route-7's rounds was not run, since the base was
+then repaired again (run ``route-8``) and stepping B made anew from it.
 
 Earlier trial on route-6
 ------------------------

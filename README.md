@@ -9,63 +9,62 @@ Tcl hooks.
 
 ![Routed lecco_fdu](runs/route.png)
 
-Routed and repaired database of run `route-7` (RTL frozen at a3ec4d4, flow at 25129f3): macros
-purple, lanes and reciprocal green, sequencer, crossbar and transform builder orange, ingress and
-egress blue, other cells grey, channel blockages hatched.
+Routed and repaired database of run `route-8` (RTL frozen at a3ec4d4, flow at 0e3afd5 to detailed
+routing, post-route repair at a6a2e49): macros purple, lanes and reciprocal green, sequencer,
+crossbar and transform builder orange, ingress and egress blue, other cells grey, channel
+blockages hatched.
 
-**Status: not signed off.** Neither revision gives SIGNOFF PASS yet. Every open item stands in
-`signoff/pending` with its figure and cause.
+**Status: STATUS_LINE**
 
 - The revised sweep organization is frozen (RTL at a3ec4d4, one assertion corrected at 63e7674
   with the logic unchanged). It passes all 11 bench runs with `bench_horizon_cycles` at 7,780
   against 8,448, coverage of 99.0% of lines and 98.6% of branches, and catches 27 of 30 mutants
-  (18 of 20 in control logic). Five mutants survive and are listed.
-- The outline was derived again at RTL freeze for 52% at floorplan: a die of 2,344.80 x
-  1,568.70 um (3,678,288 um2 against the limit of 4,014,500).
-- Run `route-7` routed the block in that outline with no global-route overflow and no router
-  violation, DRC clean in the main decks, LVS clean, IR drop 0.120%. Sign-off of the base gave
-  SIGNOFF FAIL with 25 checks passed. Open: setup -0.296 ns at 7.40 ns on three bits of one
-  lane's accumulator, behind a chain of rebuffer cells that the post-route repair strung; one
-  capacitance and one macro-input slew pin; the skew of the stream port registers (0.865 ns
-  against 0.5 ns). See `runs/route-7.rst`.
-- Stepping B is made by the ECO rounds in `eco/` on a copy of route-7's database. Two rounds took setup at 7.13 ns from -0.566 ns to -0.369 ns on three endpoints, with the electrical rules clean and 291 instances touched; it is not signed off.
-  See `runs/stepping-b.rst` for each round.
-- The base's hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at
-  both corners, SDC of each mode) were built by route-7's own checks. Stepping B's views, its
-  whole sign-off and `signoff run --release` were not run in this pass.
+  (18 of 20 in control logic). Five mutants survive and are listed in `signoff/pending`.
+- The outline was derived at RTL freeze for 52% at floorplan: a die of 2,344.80 x 1,568.70 um
+  (3,678,288 um2 against the limit of 4,014,500).
+- The base (135.2 MHz): run `route-8`, the two-pass post-route repair on run route-7's routed
+  database, gave `SIGNOFF PASS lecco_fdu-base: 28 passed` at a2884f0, with setup +0.239 ns, hold
+  +0.022 ns, no electrical miss, port register skew 0.188 ns, DRC clean in the main decks, LVS
+  clean and IR drop 0.1205%. Its own checks pass. See `runs/route-8.rst`.
+- Stepping B (140.2 MHz) is made by the ECO rounds in `eco/` on a copy of route-8's database.
+  STEPPING_B_LINE See `runs/stepping-b.rst`.
+- HANDOFF_LINE
+- RELEASE_LINE
 
 ## Targets and measured results
 
 Timing is sign-off's, with extracted parasitics, 5% derate and the specification's uncertainty.
-Routed figures are of run `route-7` (flow at 25129f3 on the RTL frozen at a3ec4d4); stepping B's
-are of its rounds on that database.
+The base's figures are of run `route-8`; stepping B's are of its rounds on route-8's database
+and of its whole sign-off (run `b-route-8`).
 
 | Target | Limit | Base (7.40 ns) | Stepping B (7.13 ns) | Run | Commit |
 |---|---|---|---|---|---|
-| Testbench, 11 runs | all pass | 11 of 11, also with the RTL's assertions and the lane checks | same RTL | route-7 | 25129f3 |
-| Line / branch coverage | 90% / 90% | 99.0% / 98.6% | | route-7 | 25129f3 |
-| Mutants, all / control | 85% / 70% | 27 of 30 / 18 of 20 (survivors listed) | | route-7 | 25129f3 |
-| `bench_horizon_cycles` | at most 8,448 | 7,780 | same RTL | route-7 | 25129f3 |
-| Setup WNS / TNS, `func`, slow | 0 | -0.296 ns / -0.696 ns, 3 endpoints | -0.369 ns / -0.630 ns, 3 endpoints (round 2; round 0 -0.566 ns) | route-7 / b-round-2 | 25129f3 / 3ac949a |
-| Setup WNS, `func` fast; `shift` slow | 0 | +1.826; +1.568 ns | +1.826; +1.568 ns | route-7 / b-round-2 | 25129f3 / 3ac949a |
-| Hold WNS, fast / slow | 0 | +0.020 / +0.108 ns | +0.019 / +0.113 ns | route-7 / b-round-2 | 25129f3 / 3ac949a |
-| Slew / capacitance / fanout | Liberty's | 1 / 1 / 0 pins over | 0 / 0 / 0 | route-7 / b-round-2 | 25129f3 / 3ac949a |
-| Clock pin slew at typical | 150 ps | 97 ps | same tree | route-7 | 25129f3 |
-| Stream port register skew, slow / typical | 0.5 ns | 0.865 / 0.520 ns | same tree | route-7 | 25129f3 |
-| Static IR drop, fed at the chip strap crossings | 3% per rail | 0.120% | not run | route-7 | 25129f3 |
-| Global-route overflow / router violations / antennas | 0 | 0 / 0 / 0 (`runs/congestion.png`) | | route-7 | 25129f3 |
-| DRC (main decks; extra decks not run) / LVS | 0 / clean | 0 / clean | not run | route-7 | 25129f3 |
-| Netlist against RTL (`rtl`) / equivalence | match / proved | match (6 of 20,595 points by simulation) / proved | equivalence proved in every round | route-7 / b-round-2 | 25129f3 |
-| Scan shift, every chain (own) | pass | 8 chains of 722 or 723, pass | not run | route-7 | 25129f3 |
-| Four-state reset after a random scan load (own) | no unknown control output | pass | not run | route-7 | 25129f3 |
-| Register insertion / skew, slow (own) | recorded | 3.55 / 2.34 ns | same tree | route-7 | 25129f3 |
-| Macro clock lead, slow / fast (own) | about 1.1 ns at slow | 2.87 / 1.18 ns | same tree | route-7 | 25129f3 |
-| Hold cells at macro inputs (own) | at most 500 | 0 (770 hold cells in all) | | route-7 | 25129f3 |
-| Logic cells after synthesis | 64,000 x 1.5 | 51,438 | same netlist | route-7 | 25129f3 |
-| Utilization, cells and macros over the core (own) | 52% at floorplan | 52.0% at floorplan, 57.6% routed | | route-7 | 25129f3 |
-| Die area | at most 4,014,500 um2 | 3,678,288 um2 (2,344.80 x 1,568.70 um) | same outline | route-7 | 25129f3 |
-| Power on the workload | recorded | 88.9 mW | not run | route-7 | 25129f3 |
-| Stepping B, instances added, removed, resized, moved | at most 1,000 | | 291 after 2 rounds (16 added, 66 removed, 146 resized, 63 moved) | b-round-2 | 3ac949a |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | B_VERDICT | route-8 / b-route-8 | a2884f0 / B_COMMIT |
+| Testbench, 11 runs | all pass | 11 of 11, also with the RTL's assertions and the lane checks | same RTL | route-8 | a2884f0 |
+| Line / branch coverage | 90% / 90% | 99.0% / 98.6% | same RTL | route-8 | a2884f0 |
+| Mutants, all / control | 85% / 70% | 27 of 30 / 18 of 20 (survivors listed) | same RTL | route-8 | a2884f0 |
+| `bench_horizon_cycles` | at most 8,448 | 7,780 | same RTL | route-8 | a2884f0 |
+| Setup WNS, `func`, slow | 0 | +0.239 ns | B_SETUP | route-8 / B_ROUNDRUN | a2884f0 / f8923b0 |
+| Setup WNS, `func` fast; `shift` slow | 0 | +1.826; +1.568 ns | B_SETUP_OTHER | route-8 / B_ROUNDRUN | a2884f0 / f8923b0 |
+| Hold WNS, fast / slow | 0 | +0.022 / +0.110 ns | B_HOLD | route-8 / B_ROUNDRUN | a2884f0 / f8923b0 |
+| Slew / capacitance / fanout | Liberty's | 0 / 0 / 0 pins over | 0 / 0 / 0 | route-8 / B_ROUNDRUN | a2884f0 / f8923b0 |
+| Clock pin slew at typical | 150 ps | 98 ps | B_CLKSLEW | route-8 / b-route-8 | a2884f0 / B_COMMIT |
+| Stream port register skew, slow | 0.5 ns | 0.188 ns | B_PORTSKEW | route-8 / b-route-8 | a2884f0 / B_COMMIT |
+| Static IR drop, fed at the chip strap crossings | 3% per rail | 0.1205% | B_IR | route-8 / b-route-8 | a2884f0 / B_COMMIT |
+| Global-route overflow / router violations / antennas | 0 | 0 / 0 / 0 (`runs/congestion.png`, route-7's global route) | 0 incremental-route markers in every round | route-8 | a2884f0 |
+| DRC (main decks; extra decks not run) / LVS | 0 / clean | 0 / clean | B_DRC | route-8 / b-route-8 | a2884f0 / B_COMMIT |
+| Netlist against RTL (`rtl`) / equivalence | match / proved | match / proved | B_EQUIV | route-8 / B_ROUNDRUN | a2884f0 / f8923b0 |
+| Scan shift, every chain (own) | pass | 8 chains of 722 or 723, pass | B_SCAN | route-8 / b-route-8 | a2884f0 / B_COMMIT |
+| Four-state reset after a random scan load (own) | no unknown control output | pass | B_RESET | route-8 / b-route-8 | a2884f0 / B_COMMIT |
+| Register insertion / skew, slow (own) | recorded | 3.55 / 2.34 ns | B_INSERTION | route-8 / b-route-8 | a6a2e49 / B_COMMIT |
+| Port register insertion, slow / fast (own) | recorded | 3.44 to 3.68 / 1.54 to 1.64 ns | same tree | route-8 | a6a2e49 |
+| Macro clock lead, slow / fast (own) | about 1.1 ns at slow | 2.87 / 1.18 ns | same tree | route-8 | a6a2e49 |
+| Hold cells at macro inputs (own) | at most 500 | 0 (792 hold cells in all) | B_HOLDCELLS | route-8 / b-route-8 | a6a2e49 / B_COMMIT |
+| Logic cells after synthesis | 64,000 x 1.5 | 51,438 | same netlist | route-8 | a2884f0 |
+| Utilization, cells and macros over the core (own) | 52% at floorplan | 52.0% at floorplan, 57.6% routed | B_UTIL | route-8 / b-route-8 | a6a2e49 / B_COMMIT |
+| Die area | at most 4,014,500 um2 | 3,678,288 um2 (2,344.80 x 1,568.70 um) | same outline | route-8 | a2884f0 |
+| Power on the workload | recorded | 88.9 mW | B_POWER | route-8 / b-route-8 | a2884f0 / B_COMMIT |
+| Stepping B, instances added + removed + resized + moved | at most 1,000 | | B_CELLS | B_ROUNDRUN | f8923b0 |
 
 ## Use
 
