@@ -8,7 +8,103 @@ antennas, and is signed off for timing in both modes at the slow, typical and fa
 the electrical rules, for equivalence with the frozen netlist and for the frozen items of
 ``signoff/b.toml`` (logic, pins, pin order, outline, clock tree). The rows are sign-off's.
 
-ROUTE8_SECTION
+Rounds on route-8
+-----------------
+
+``eco/stepping_b.sh`` ran at f8923b0 with ``NUM_CORES=8`` in a clone holding a copy of run
+``route-8``'s base database (the base that signs off at 7.40 ns). The same three round scripts
+ran as on route-7 (below); each was written for a cause that route-7's rounds showed, and on
+route-8 each found less to do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS / TNS, func slow
+     - Failing endpoints
+     - Hold WNS, fast / slow
+     - Added, removed, resized, moved (round, session count)
+     - Total against the base (sign-off's count)
+     - What limited it
+   * - 0 (the base at 7.13 ns)
+     - -0.031 ns / -0.053 ns
+     - 3
+     - +0.022 / +0.110 ns
+     - 0
+     - 0
+     - lane 2's multiplier, operand register into the partial-product sum
+   * - 1 (``eco/round_1.tcl``)
+     - -0.024 ns / -0.024 ns
+     - 1
+     - +0.022 / +0.110 ns
+     - 1, 0, 74, 40
+     - 115 (1, 0, 74, 40)
+     - the same multiplier path, which the session read as met within 16 ps
+   * - 2 (``eco/round_2.tcl``)
+     - +0.051 ns / 0
+     - 0
+     - +0.022 / +0.110 ns
+     - 8, 0, 12, 6
+     - 141 (9, 0, 86, 46)
+     - nothing in timing or electrical rules; equivalence and frozen items pass
+   * - 3 (``eco/round_3.tcl``)
+     - +0.050 ns / 0
+     - 0
+     - +0.022 / +0.110 ns
+     - 0, 0, 10, 5
+     - 156 (9, 0, 96, 51)
+     - nothing; the round sized against its session's reading (-0.124 ns), which sign-off does not share
+
+Setup in ``shift`` is +1.568 ns at slow and setup in ``func`` at fast +1.826 ns in every round.
+
+Round 0 is route-8's base at 7.13 ns: three endpoints of lane 2's Booth multiplier miss by 31 ps
+at most (``operand_a_q[8]`` to ``product_sum_q[20]``); the base's repair had taken out the
+rebuffer chains and met 7.40 ns with its 0.2 ns margin, so the round-0 miss is 0.27 ns smaller
+than its setup slack at 7.40 ns, as the period difference gives.
+
+Round 1 sized against sign-off's extraction and found no slew driver to buffer::
+
+    before  setup WNS -0.188 ns TNS -3.638 ns, hold WNS -0.017 ns, slew violations 0, capacitance violations 0
+    edited  setup WNS -0.016 ns TNS -0.027 ns, hold WNS 0.022 ns, slew violations 0, capacitance violations 0
+    cells added 1, removed 0, resized 74, moved 40; 165 nets to route, 0 wires removed
+    incremental global route: 0 congestion markers
+    antenna repair rounds: 0, nets over the ratio after them: 0
+
+Round 2 found no rebuffer chain; its design-rule repair with 15% margin added 8 buffers, and the
+sizing met setup in the session::
+
+    before  setup WNS -0.220 ns TNS -0.899 ns, hold WNS -0.014 ns, slew violations 0, capacitance violations 0
+    rebuffer chains: 0 cells removed
+    edited  setup WNS 0.000 ns TNS 0.000 ns, hold WNS 0.022 ns, slew violations 0, capacitance violations 0
+    cells added 8, removed 0, resized 12, moved 6; 44 nets to route, 36 wires removed
+    incremental global route: 0 congestion markers
+    antenna repair rounds: 1, nets over the ratio after them: 0
+
+Sign-off read +0.051 ns. Its slack item failed only on the pending row of stepping B's open setup
+(``nothing fails under the pending row ...: remove the row``), so the row was removed. Round 3
+then resized 10 cells and moved 5 against its session's reading of -0.124 ns, where sign-off read
++0.050 ns after it. The rounds' session, with both corners loaded and the placement estimate on
+the nets that a round changes, reads setup 0.1 to 0.2 ns worse than sign-off here; round 3's
+changes are that difference, not a sign-off miss. The 15 instances are counted in the total.
+
+Round times at 8 threads: 25 to 35 minutes a round for the edits, the incremental route, antenna
+repair and the round's sign-off; the flow's final report and GDS of round 3 took 8 minutes.
+
+The whole sign-off of variant ``b`` on round 3's final database (``signoff run
+signoff/lecco_fdu.toml -D variant=b --record`` at aaf0f60, run ``b-route-8``), after stepping B's
+pending rows were removed::
+
+    SIGNOFF PASS lecco_fdu-b: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+with setup +0.050 ns and hold +0.022 ns, 156 instances touched (goal at most 1,000), power 92.3 mW
+on the workload at 7.13 ns, IR drop 0.125%, DRC 0 in the main decks, LVS clean, port register
+skew 0.188 ns and clock-pin slew 98 ps. A first attempt of that run was ended by the machine's
+out-of-memory killer while three sign-off runs shared the machine; it was run again alone. The
+own checks of variant ``b`` pass: scan shift through all 8 chains, the four-state reset after a
+random scan load, utilization 57.6%, 795 hold cells with none at a macro input, register insertion
+3.55 ns mean at slow and 1.57 ns at fast as in the base; its hand-off views are built, with the
+SDC of ``func`` at 7.13 ns.
+
 
 Rounds on route-7
 -----------------

@@ -27,8 +27,8 @@ blockages hatched.
   +0.022 ns, no electrical miss, port register skew 0.188 ns, DRC clean in the main decks, LVS
   clean and IR drop 0.1205%. Its own checks pass. See `runs/route-8.rst`.
 - Stepping B (140.2 MHz) is made by the ECO rounds in `eco/` on a copy of route-8's database.
-  STEPPING_B_LINE See `runs/stepping-b.rst`.
-- HANDOFF_LINE
+  Three rounds (sizing; design-rule repair and sizing; sizing on the new routes) took setup at 7.13 ns from -0.031 ns to +0.050 ns with 156 of the 1,000 instances, hold and electrical rules met, equivalence and the frozen items passing in every round. See `runs/stepping-b.rst`.
+- Hand-off views of both revisions (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners, SDC of each mode, each corner written in a session of its own) were built by `make own-checks` on route-8 and on stepping B; `doc/integration.rst` gives outline, pins, clock, reset, scan and supply.
 - RELEASE_LINE
 
 ## Targets and measured results
@@ -39,32 +39,32 @@ and of its whole sign-off (run `b-route-8`).
 
 | Target | Limit | Base (7.40 ns) | Stepping B (7.13 ns) | Run | Commit |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | B_VERDICT | route-8 / b-route-8 | a2884f0 / B_COMMIT |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | route-8 / b-route-8 | a2884f0 / aaf0f60 |
 | Testbench, 11 runs | all pass | 11 of 11, also with the RTL's assertions and the lane checks | same RTL | route-8 | a2884f0 |
 | Line / branch coverage | 90% / 90% | 99.0% / 98.6% | same RTL | route-8 | a2884f0 |
 | Mutants, all / control | 85% / 70% | 27 of 30 / 18 of 20 (survivors listed) | same RTL | route-8 | a2884f0 |
 | `bench_horizon_cycles` | at most 8,448 | 7,780 | same RTL | route-8 | a2884f0 |
-| Setup WNS, `func`, slow | 0 | +0.239 ns | B_SETUP | route-8 / B_ROUNDRUN | a2884f0 / f8923b0 |
-| Setup WNS, `func` fast; `shift` slow | 0 | +1.826; +1.568 ns | B_SETUP_OTHER | route-8 / B_ROUNDRUN | a2884f0 / f8923b0 |
-| Hold WNS, fast / slow | 0 | +0.022 / +0.110 ns | B_HOLD | route-8 / B_ROUNDRUN | a2884f0 / f8923b0 |
-| Slew / capacitance / fanout | Liberty's | 0 / 0 / 0 pins over | 0 / 0 / 0 | route-8 / B_ROUNDRUN | a2884f0 / f8923b0 |
-| Clock pin slew at typical | 150 ps | 98 ps | B_CLKSLEW | route-8 / b-route-8 | a2884f0 / B_COMMIT |
-| Stream port register skew, slow | 0.5 ns | 0.188 ns | B_PORTSKEW | route-8 / b-route-8 | a2884f0 / B_COMMIT |
-| Static IR drop, fed at the chip strap crossings | 3% per rail | 0.1205% | B_IR | route-8 / b-route-8 | a2884f0 / B_COMMIT |
+| Setup WNS, `func`, slow | 0 | +0.239 ns | +0.050 ns (round 3; round 0 -0.031 ns on 3 endpoints, TNS -0.053 ns) | route-8 / b-round-3 | a2884f0 / f8923b0 |
+| Setup WNS, `func` fast; `shift` slow | 0 | +1.826; +1.568 ns | +1.826; +1.568 ns | route-8 / b-round-3 | a2884f0 / f8923b0 |
+| Hold WNS, fast / slow | 0 | +0.022 / +0.110 ns | +0.022 / +0.110 ns | route-8 / b-round-3 | a2884f0 / f8923b0 |
+| Slew / capacitance / fanout | Liberty's | 0 / 0 / 0 pins over | 0 / 0 / 0 | route-8 / b-round-3 | a2884f0 / f8923b0 |
+| Clock pin slew at typical | 150 ps | 98 ps | 98 ps | route-8 / b-route-8 | a2884f0 / aaf0f60 |
+| Stream port register skew, slow | 0.5 ns | 0.188 ns | 0.188 ns | route-8 / b-route-8 | a2884f0 / aaf0f60 |
+| Static IR drop, fed at the chip strap crossings | 3% per rail | 0.1205% | 0.125% | route-8 / b-route-8 | a2884f0 / aaf0f60 |
 | Global-route overflow / router violations / antennas | 0 | 0 / 0 / 0 (`runs/congestion.png`, route-7's global route) | 0 incremental-route markers in every round | route-8 | a2884f0 |
-| DRC (main decks; extra decks not run) / LVS | 0 / clean | 0 / clean | B_DRC | route-8 / b-route-8 | a2884f0 / B_COMMIT |
-| Netlist against RTL (`rtl`) / equivalence | match / proved | match / proved | B_EQUIV | route-8 / B_ROUNDRUN | a2884f0 / f8923b0 |
-| Scan shift, every chain (own) | pass | 8 chains of 722 or 723, pass | B_SCAN | route-8 / b-route-8 | a2884f0 / B_COMMIT |
-| Four-state reset after a random scan load (own) | no unknown control output | pass | B_RESET | route-8 / b-route-8 | a2884f0 / B_COMMIT |
-| Register insertion / skew, slow (own) | recorded | 3.55 / 2.34 ns | B_INSERTION | route-8 / b-route-8 | a6a2e49 / B_COMMIT |
+| DRC (main decks; extra decks not run) / LVS | 0 / clean | 0 / clean | 0 / clean | route-8 / b-route-8 | a2884f0 / aaf0f60 |
+| Netlist against RTL (`rtl`) / equivalence | match / proved | match (6 of 20,595 points by simulation) / proved | equivalence and frozen items pass in every round; register match (6 of 20,595 points by simulation) | route-8 / b-round-3, b-route-8 | a2884f0 / f8923b0, aaf0f60 |
+| Scan shift, every chain (own) | pass | 8 chains of 722 or 723, pass | 8 chains, pass | route-8 / b-route-8 | a2884f0 / aaf0f60 |
+| Four-state reset after a random scan load (own) | no unknown control output | pass | pass | route-8 / b-route-8 | a2884f0 / aaf0f60 |
+| Register insertion / skew, slow (own) | recorded | 3.55 / 2.34 ns | 3.55 / 2.34 ns | route-8 / b-route-8 | a6a2e49 / aaf0f60 |
 | Port register insertion, slow / fast (own) | recorded | 3.44 to 3.68 / 1.54 to 1.64 ns | same tree | route-8 | a6a2e49 |
 | Macro clock lead, slow / fast (own) | about 1.1 ns at slow | 2.87 / 1.18 ns | same tree | route-8 | a6a2e49 |
-| Hold cells at macro inputs (own) | at most 500 | 0 (792 hold cells in all) | B_HOLDCELLS | route-8 / b-route-8 | a6a2e49 / B_COMMIT |
+| Hold cells at macro inputs (own) | at most 500 | 0 (792 hold cells in all) | 0 (795 hold cells in all) | route-8 / b-route-8 | a6a2e49 / aaf0f60 |
 | Logic cells after synthesis | 64,000 x 1.5 | 51,438 | same netlist | route-8 | a2884f0 |
-| Utilization, cells and macros over the core (own) | 52% at floorplan | 52.0% at floorplan, 57.6% routed | B_UTIL | route-8 / b-route-8 | a6a2e49 / B_COMMIT |
+| Utilization, cells and macros over the core (own) | 52% at floorplan | 52.0% at floorplan, 57.6% routed | 57.6% routed | route-8 / b-route-8 | a6a2e49 / aaf0f60 |
 | Die area | at most 4,014,500 um2 | 3,678,288 um2 (2,344.80 x 1,568.70 um) | same outline | route-8 | a2884f0 |
-| Power on the workload | recorded | 88.9 mW | B_POWER | route-8 / b-route-8 | a2884f0 / B_COMMIT |
-| Stepping B, instances added + removed + resized + moved | at most 1,000 | | B_CELLS | B_ROUNDRUN | f8923b0 |
+| Power on the workload | recorded | 88.9 mW | 92.3 mW at 7.13 ns | route-8 / b-route-8 | a2884f0 / aaf0f60 |
+| Stepping B, instances added + removed + resized + moved | at most 1,000 | | 156 after 3 rounds (9 added, 0 removed, 96 resized, 51 moved) | b-round-3 | f8923b0 |
 
 ## Use
 
@@ -76,7 +76,7 @@ with its constraint and floorplan checks, and `signoff run --early` on the place
 | Command | What it does |
 |---|---|
 | `make ci` | the checks above |
-| `make signoff NUM_CORES=8` | both revisions: the base flow to GDS with the post-route repair, then stepping B's ECO rounds (`eco/stepping_b.sh`); for each, `signoff run signoff/lecco_fdu.toml -D variant=... --record` and the own checks; about 5 hours on this machine |
+| `make signoff NUM_CORES=8` | both revisions: the base flow to GDS with the post-route repair, then stepping B's ECO rounds (`eco/stepping_b.sh`); for each, `signoff run signoff/lecco_fdu.toml -D variant=... --record` and the own checks; about 6.5 hours at 8 threads on this machine, summed from the stage times of runs route-7, route-8 and the route-8 rounds (not run end to end at one commit) |
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty of each corner, SDC of each mode, for both revisions, in `build/handoff/base` and `build/handoff/b` |
 | `make stepping-b` | the stepping-B ECO rounds on a copy of the routed base database, signed off round by round; with `STEPPING_B_RESUME=1`, rounds that have their database and sign-off are kept |
 | `make own-checks` | hand-off views, bench with assertions, scan shift, four-state reset and their bad-input tests, utilization, clock report |

@@ -27,3 +27,7 @@ means the stage was not reached.
 | b-round-2 (route-7) | 3ac949a, resumed after round 1 | round 2 and its sign-off at 7.13 ns | -0.369 | -0.630 | +0.019 | - | - | 291 instances touched | same | stepping-b.rst |
 | b-round-3 (route-7) | f8923b0, resumed after round 2 | round 3 (sizing on round 2's routes) and its sign-off at 7.13 ns | +0.051 | 0 | +0.019 | - | - | 312 instances touched | same | stepping-b.rst |
 | route-8 | a6a2e49 repair on route-7's `5_route` (flow 0e3afd5), sign-off again at a2884f0 | two-pass repair, GDS, whole sign-off, own checks | +0.239 (-0.031 at 7.13 ns) | 0 | +0.022 | 0 | 0 (main decks), router 0 | 51,438 | 1.073 mm2 (52.0% at floorplan, 57.6% routed) | route-8.rst |
+| b-round-0 (route-8) | f8923b0, `eco/stepping_b.sh` on route-8's database | round sign-off at 7.13 ns | -0.031 | -0.053 | +0.022 | - | - | same | same | stepping-b.rst |
+| b-round-1 (route-8) | f8923b0 | round 1 and its sign-off at 7.13 ns | -0.024 | -0.024 | +0.022 | - | - | 115 instances touched | same | stepping-b.rst |
+| b-round-2 (route-8) | f8923b0 | round 2 and its sign-off at 7.13 ns | +0.051 | 0 | +0.022 | - | - | 141 instances touched | same | stepping-b.rst |
+| b-round-3 (route-8) | f8923b0 | round 3 and its sign-off at 7.13 ns, final report and GDS | +0.050 | 0 | +0.022 | - | - | 156 instances touched | same | stepping-b.rst |
