@@ -14,7 +14,9 @@ routing, post-route repair at a6a2e49): macros purple, lanes and reciprocal gree
 crossbar and transform builder orange, ingress and egress blue, other cells grey, channel
 blockages hatched.
 
-**Status: STATUS_LINE**
+**Status: release 1.0. Both revisions give SIGNOFF PASS**: the base at 135.2 MHz (run `route-8`,
+a2884f0) and stepping B at 140.2 MHz (run `b-route-8`, aaf0f60). What stays open is listed below
+and in `signoff/pending`.
 
 - The revised sweep organization is frozen (RTL at a3ec4d4, one assertion corrected at 63e7674
   with the logic unchanged). It passes all 11 bench runs with `bench_horizon_cycles` at 7,780
@@ -29,7 +31,22 @@ blockages hatched.
 - Stepping B (140.2 MHz) is made by the ECO rounds in `eco/` on a copy of route-8's database.
   Three rounds (sizing; design-rule repair and sizing; sizing on the new routes) took setup at 7.13 ns from -0.031 ns to +0.050 ns with 156 of the 1,000 instances, hold and electrical rules met, equivalence and the frozen items passing in every round. See `runs/stepping-b.rst`.
 - Hand-off views of both revisions (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners, SDC of each mode, each corner written in a session of its own) were built by `make own-checks` on route-8 and on stepping B; `doc/integration.rst` gives outline, pins, clock, reset, scan and supply.
-- RELEASE_LINE
+- Release 1.0: `signoff run --release`, run in a clone inside the project's folder so that the
+  locked limits were compared, gave `SIGNOFF PASS lecco_fdu-base: 30 passed` (at aaf0f60) and
+  `SIGNOFF PASS lecco_fdu-b: 31 passed` (at ad44b8c), on the databases of route-8 and of stepping
+  B's round 3; the release commit differs from those commits only in the README and run records. Not run: `make signoff` end to end
+  from a clean checkout at the release commit (about 6.5 hours at 8 threads); the base's flow up to
+  detailed routing ran at 0e3afd5 (route-7), its repair at a6a2e49, stepping B's rounds at
+  f8923b0. Since 0e3afd5 the files that the flow to detailed routing reads changed only by one RTL
+  assertion, with no logic (sign-off's register match and equivalence against the current RTL
+  pass), and no repair, ECO or constraint file changed after the run that used it.
+- Open, in `signoff/pending`: five mutant survivors (6, 10, 22, 90, 110), each with why no
+  port-level test catches it. Weaknesses, not limits: register skew of 2.34 ns at slow (free
+  branches against gated ones); detailed placement read -0.69 ns with an ideal clock in the derived
+  outline, more than the 5% of the period that the plan asks before routing; the rounds'
+  two-corner session reads setup 0.1 to 0.2 ns worse than sign-off, so round 3 resized 10 cells that
+  sign-off did not need; the slew-buffer procedure stands in both `flow/post_route.tcl` and
+  `eco/rounds.tcl`.
 
 ## Targets and measured results
 
@@ -80,7 +97,7 @@ with its constraint and floorplan checks, and `signoff run --early` on the place
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty of each corner, SDC of each mode, for both revisions, in `build/handoff/base` and `build/handoff/b` |
 | `make stepping-b` | the stepping-B ECO rounds on a copy of the routed base database, signed off round by round; with `STEPPING_B_RESUME=1`, rounds that have their database and sign-off are kept |
 | `make own-checks` | hand-off views, bench with assertions, scan shift, four-state reset and their bad-input tests, utilization, clock report |
-| `make finish` | the flow to `6_final.odb` and `6_final.gds` (stages: `place`, `cts`, `global-route`, `route`, then the post-route repair of `flow/repair.sh` against sign-off's extraction) |
+| `make finish` | the flow to `6_final.odb` and `6_final.gds` (stages: `place`, `cts`, `global-route`, `route`, then the two-pass post-route repair of `flow/repair.sh` against sign-off's extraction) |
 | `make model` | regenerates `rtl/fdu_program_rom.sv` and `tests/cases/` from the model |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make power-sources` | regenerates `signoff/power_sources.toml` from the final database |
