@@ -80,23 +80,36 @@ revision: finish
 endif
 
 # SIGN-OFF
-# Both revisions are built and signed off, each followed by the project's own checks. A failing
-# sign-off still runs the own checks and the other revision, and the target fails at the end.
+# Both revisions are built and signed off, each with the project's own checks. The base is
+# finished first; its sign-off then runs beside the stepping-B rounds, and each revision's sign-off
+# beside its own checks (these with 4 threads). Logs: build/signoff-REVISION.log and
+# build/own/REVISION.log. A failing sign-off still runs the own checks and the other revision, and
+# the target fails at the end.
 SIGNOFF_OUT = build/signoff/full-$(VARIANT)
 OWN_OUT = build/own/$(VARIANT)
 HANDOFF_OUT = build/handoff/$(VARIANT)
 OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no_splash -threads $(NUM_CORES)
 
-signoff:
-	$(MAKE) signoff-revision VARIANT=base; echo $$? > build/signoff-base.rc
-	$(MAKE) signoff-revision VARIANT=b; echo $$? > build/signoff-b.rc
+signoff: finish
+	mkdir -p build/signoff build/own
+	rm -f build/signoff-base.rc build/signoff-b.rc
+	($(MAKE) signoff-revision VARIANT=base > build/signoff-base.log 2>&1; echo $$? > build/signoff-base.rc) & \
+	($(MAKE) signoff-revision VARIANT=b > build/signoff-b.log 2>&1; echo $$? > build/signoff-b.rc) & \
+	wait
+	for revision in base b; do \
+	  echo "== $$revision: exit $$(cat build/signoff-$$revision.rc), log build/signoff-$$revision.log"; \
+	  grep -E "^SIGNOFF |^own checks " build/signoff-$$revision.log || echo "no verdict in build/signoff-$$revision.log"; \
+	done
 	exit $$(( $$(cat build/signoff-base.rc) + $$(cat build/signoff-b.rc) ))
 
 signoff-revision: revision
-	mkdir -p build/signoff
-	$(SIGNOFF) --out $(SIGNOFF_OUT) --record; echo $$? > $(SIGNOFF_OUT).rc
-	$(MAKE) own-checks
-	exit $$(cat $(SIGNOFF_OUT).rc)
+	mkdir -p build/signoff build/own
+	$(MAKE) own-checks NUM_CORES=4 > $(OWN_OUT).log 2>&1 & own=$$!; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) --record; echo $$? > $(SIGNOFF_OUT).rc; \
+	wait $$own; own_rc=$$?; \
+	tail -n 20 $(OWN_OUT).log; \
+	echo "own checks $(VARIANT): exit $$own_rc (log $(OWN_OUT).log)"; \
+	exit $$(( $$(cat $(SIGNOFF_OUT).rc) + $$own_rc ))
 
 # The bench with assertions and the bad-input tests of the gate-level checks judge the RTL and
 # the checks themselves, so they run with the base only.

@@ -65,7 +65,12 @@ Inputs on the north edge may arrive 2.8 ns after the clock and outputs are valid
 both counted from the mean clock arrival at the block's registers, in both revisions. Every stream
 input is registered at the pin and every stream output comes from a flop, so the solver's side sees
 one wire and a buffer. The block's timing views (``make handoff``, one Liberty file per corner and
-revision) carry these arcs.
+revision, each written in a session with that corner alone) carry these arcs. They are written from
+the functional constraints without their ``set_driving_cell``, since OpenROAD's timing-model writer
+would count the clock port's driving cell into every arc: on run route-8's database that made the
+fast corner's clock-to-output of ``out_valid`` 29 ps later (2.139 against 2.111 ns at the smallest
+load), which would hide as much of a hold miss at the chip level. The chip's own drivers and loads
+enter through the tables' slew and load indices.
 
 Clock
 -----
