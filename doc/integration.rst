@@ -6,7 +6,9 @@ what the chip needs to place, connect, clock, reset and feed it. Both revisions 
 the pins, the macros, the grid and the clock tree; stepping B differs from the base only by the
 cells of its timing ECO rounds and by the four delayed clock leaves of the port registers, which
 the base's post-route repair adds and stepping B keeps. Figures come from run ``route-8``, the
-routed block of the frozen RTL in its derived outline after the two-pass post-route repair.
+routed block of the frozen RTL in its derived outline after the two-pass post-route repair; run
+``route-9`` (``make signoff`` from a clean checkout at 7dadc55) rebuilt the same database and gave
+the same figures, and its hand-off views are the ones that these notes describe.
 
 Outline and keep-outs
 ---------------------

@@ -8,6 +8,19 @@ antennas, and is signed off for timing in both modes at the slow, typical and fa
 the electrical rules, for equivalence with the frozen netlist and for the frozen items of
 ``signoff/b.toml`` (logic, pins, pin order, outline, clock tree). The rows are sign-off's.
 
+Rounds in run route-9
+---------------------
+
+``make signoff NUM_CORES=8`` from a clean checkout at 7dadc55 (run ``route-9``,
+``runs/route-9.rst``) rebuilt the base and ran the same three rounds on a copy of its routed
+database. Every round's report and sign-off figures came out as on route-8 below: round 0
+-0.031 ns on 3 endpoints (TNS -0.053 ns), round 1 -0.024 ns on 1 endpoint, round 2 +0.051 ns and
+round 3 +0.050 ns, hold +0.022 ns fast and +0.110 ns slow in every round, 156 instances touched
+(9 added, 0 removed, 96 resized, 51 moved). The whole sign-off of variant ``b`` gave ``SIGNOFF
+PASS lecco_fdu-b: 30 passed`` (run ``b-route-9``), and its own checks pass. The rounds took 60
+minutes from the base's final database to stepping B's GDS, on a machine that ran all stages about
+twice as fast as the one of the route-8 rounds.
+
 Rounds on route-8
 -----------------
 

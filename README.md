@@ -9,14 +9,19 @@ Tcl hooks.
 
 ![Routed lecco_fdu](runs/route.png)
 
-Routed and repaired database of run `route-8` (RTL frozen at a3ec4d4, flow at 0e3afd5 to detailed
-routing, post-route repair at a6a2e49): macros purple, lanes and reciprocal green, sequencer,
-crossbar and transform builder orange, ingress and egress blue, other cells grey, channel
-blockages hatched.
+Routed and repaired database of runs `route-8` and `route-9` (the same picture: route-9 rebuilt
+the database from a clean checkout at 7dadc55): macros purple, lanes and reciprocal green,
+sequencer, crossbar and transform builder orange, ingress and egress blue, other cells grey,
+channel blockages hatched.
 
-**Status: release 1.0. Both revisions give SIGNOFF PASS**: the base at 135.2 MHz (run `route-8`,
-a2884f0) and stepping B at 140.2 MHz (run `b-route-8`, aaf0f60). What stays open is listed below
-and in `signoff/pending`.
+**Status: release 1.0. Both revisions give SIGNOFF PASS, rebuilt from a clean checkout.**
+`make signoff NUM_CORES=8` in a fresh clone of 7dadc55 (run `route-9`) built the base at
+135.2 MHz and stepping B at 140.2 MHz from the committed files and signed off each:
+`SIGNOFF PASS lecco_fdu-base: 29 passed` and `SIGNOFF PASS lecco_fdu-b: 30 passed`, with every own check
+passing. `signoff run --release` on the same databases gave `SIGNOFF PASS lecco_fdu-base: 30
+passed` and `SIGNOFF PASS lecco_fdu-b: 31 passed`. The release commit differs from 7dadc55 only
+in this README, `doc/integration.rst` and `runs/`; `.ci/run` in a fresh clone of 7dadc55 with an
+empty HOME passed in 9 minutes. What stays open is listed below and in `signoff/pending`.
 
 - The revised sweep organization is frozen (RTL at a3ec4d4, one assertion corrected at 63e7674
   with the logic unchanged). It passes all 11 bench runs with `bench_horizon_cycles` at 7,780
@@ -24,64 +29,68 @@ and in `signoff/pending`.
   (18 of 20 in control logic). Five mutants survive and are listed in `signoff/pending`.
 - The outline was derived at RTL freeze for 52% at floorplan: a die of 2,344.80 x 1,568.70 um
   (3,678,288 um2 against the limit of 4,014,500).
-- The base (135.2 MHz): run `route-8`, the two-pass post-route repair on run route-7's routed
-  database, gave `SIGNOFF PASS lecco_fdu-base: 28 passed` at a2884f0, with setup +0.239 ns, hold
-  +0.022 ns, no electrical miss, port register skew 0.188 ns, DRC clean in the main decks, LVS
-  clean and IR drop 0.1205%. Its own checks pass. See `runs/route-8.rst`.
-- Stepping B (140.2 MHz) is made by the ECO rounds in `eco/` on a copy of route-8's database.
-  Three rounds (sizing; design-rule repair and sizing; sizing on the new routes) took setup at 7.13 ns from -0.031 ns to +0.050 ns with 156 of the 1,000 instances, hold and electrical rules met, equivalence and the frozen items passing in every round. See `runs/stepping-b.rst`.
-- Hand-off views of both revisions (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners, SDC of each mode, each corner written in a session of its own) were built by `make own-checks` on route-8 and on stepping B; `doc/integration.rst` gives outline, pins, clock, reset, scan and supply.
-- Release 1.0: `signoff run --release`, run in a clone inside the project's folder so that the
-  locked limits were compared, gave `SIGNOFF PASS lecco_fdu-base: 30 passed` (at aaf0f60) and
-  `SIGNOFF PASS lecco_fdu-b: 31 passed` (at ad44b8c), on the databases of route-8 and of stepping
-  B's round 3; the release commit differs from those commits only in the README and run records. Not run: `make signoff` end to end
-  from a clean checkout at the release commit (about 6.5 hours at 8 threads); the base's flow up to
-  detailed routing ran at 0e3afd5 (route-7), its repair at a6a2e49, stepping B's rounds at
-  f8923b0. Since 0e3afd5 the files that the flow to detailed routing reads changed only by one RTL
-  assertion, with no logic (sign-off's register match and equivalence against the current RTL
-  pass), and no repair, ECO or constraint file changed after the run that used it.
+- The base (135.2 MHz), run `route-9`: setup +0.239 ns, hold +0.022 ns, no electrical miss, port
+  register skew 0.188 ns, DRC clean in the main decks, LVS clean and IR drop 0.1205%. Route-9
+  rebuilt run `route-8`'s database exactly (the same repair report and the same final netlist);
+  route-8 was the first run of the two-pass post-route repair. See `runs/route-9.rst` and
+  `runs/route-8.rst`.
+- Stepping B (140.2 MHz) is made by the ECO rounds in `eco/` on a copy of the base's routed
+  database. Three rounds (sizing; design-rule repair and sizing; sizing on the new routes) take
+  setup at 7.13 ns from -0.031 ns to +0.050 ns with 156 of the 1,000 instances, hold and
+  electrical rules met, equivalence and the frozen items passing in every round; route-9's rounds
+  read as route-8's did. See `runs/stepping-b.rst`.
+- Hand-off views of both revisions (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF
+  at both corners, SDC of each mode, each corner written in a session of its own, Liberty without
+  the SDC's driving cell) were built by the own checks of run route-9; `doc/integration.rst` gives
+  outline, pins, clock, reset, scan and supply.
 - Open, in `signoff/pending`: five mutant survivors (6, 10, 22, 90, 110), each with why no
   port-level test catches it. Weaknesses, not limits: register skew of 2.34 ns at slow (free
-  branches against gated ones); detailed placement read -0.69 ns with an ideal clock in the derived
-  outline, more than the 5% of the period that the plan asks before routing; the rounds'
-  two-corner session reads setup 0.1 to 0.2 ns worse than sign-off, so round 3 resized 10 cells that
-  sign-off did not need; the slew-buffer procedure stands in both `flow/post_route.tcl` and
-  `eco/rounds.tcl`.
+  branches against gated ones); detailed placement read -0.69 ns with an ideal clock in the
+  derived outline, more than the 5% of the period that the plan asks before routing (run
+  route-9's worst path: lane 3's partial-product carry into its term register through
+  minimum-size cells with 0.8 to 1.0 ns slews, which the tree stage's repair sizes; the
+  estimate after it reads +0.20 ns); the rounds'
+  two-corner session reads setup 0.1 to 0.2 ns worse than sign-off, so round 3 resized 10 cells
+  that sign-off did not need; the slew-buffer procedure stands in both `flow/post_route.tcl` and
+  `eco/rounds.tcl`; 6 of 20,595 points of the register match rest on random simulation, not
+  proof; the kit's extra rule decks are not run (above 10,000 cells, as configured).
 
 ## Targets and measured results
 
 Timing is sign-off's, with extracted parasitics, 5% derate and the specification's uncertainty.
-The base's figures are of run `route-8`; stepping B's are of its rounds on route-8's database
-and of its whole sign-off (run `b-route-8`).
+The base's figures are of run `route-9` (`make signoff` from a clean checkout at 7dadc55);
+stepping B's are of its rounds in that run (`b-round-N (route-9)`) and of its whole sign-off
+(`b-route-9`). Runs route-8 and its rounds gave the same figures at earlier commits
+(`runs/README.md`).
 
 | Target | Limit | Base (7.40 ns) | Stepping B (7.13 ns) | Run | Commit |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | route-8 / b-route-8 | a2884f0 / aaf0f60 |
-| Testbench, 11 runs | all pass | 11 of 11, also with the RTL's assertions and the lane checks | same RTL | route-8 | a2884f0 |
-| Line / branch coverage | 90% / 90% | 99.0% / 98.6% | same RTL | route-8 | a2884f0 |
-| Mutants, all / control | 85% / 70% | 27 of 30 / 18 of 20 (survivors listed) | same RTL | route-8 | a2884f0 |
-| `bench_horizon_cycles` | at most 8,448 | 7,780 | same RTL | route-8 | a2884f0 |
-| Setup WNS, `func`, slow | 0 | +0.239 ns | +0.050 ns (round 3; round 0 -0.031 ns on 3 endpoints, TNS -0.053 ns) | route-8 / b-round-3 | a2884f0 / f8923b0 |
-| Setup WNS, `func` fast; `shift` slow | 0 | +1.826; +1.568 ns | +1.826; +1.568 ns | route-8 / b-round-3 | a2884f0 / f8923b0 |
-| Hold WNS, fast / slow | 0 | +0.022 / +0.110 ns | +0.022 / +0.110 ns | route-8 / b-round-3 | a2884f0 / f8923b0 |
-| Slew / capacitance / fanout | Liberty's | 0 / 0 / 0 pins over | 0 / 0 / 0 | route-8 / b-round-3 | a2884f0 / f8923b0 |
-| Clock pin slew at typical | 150 ps | 98 ps | 98 ps | route-8 / b-route-8 | a2884f0 / aaf0f60 |
-| Stream port register skew, slow | 0.5 ns | 0.188 ns | 0.188 ns | route-8 / b-route-8 | a2884f0 / aaf0f60 |
-| Static IR drop, fed at the chip strap crossings | 3% per rail | 0.1205% | 0.125% | route-8 / b-route-8 | a2884f0 / aaf0f60 |
-| Global-route overflow / router violations / antennas | 0 | 0 / 0 / 0 (`runs/congestion.png`, route-7's global route) | 0 incremental-route markers in every round | route-8 | a2884f0 |
-| DRC (main decks; extra decks not run) / LVS | 0 / clean | 0 / clean | 0 / clean | route-8 / b-route-8 | a2884f0 / aaf0f60 |
-| Netlist against RTL (`rtl`) / equivalence | match / proved | match (6 of 20,595 points by simulation) / proved | equivalence and frozen items pass in every round; register match (6 of 20,595 points by simulation) | route-8 / b-round-3, b-route-8 | a2884f0 / f8923b0, aaf0f60 |
-| Scan shift, every chain (own) | pass | 8 chains of 722 or 723, pass | 8 chains, pass | route-8 / b-route-8 | a2884f0 / aaf0f60 |
-| Four-state reset after a random scan load (own) | no unknown control output | pass | pass | route-8 / b-route-8 | a2884f0 / aaf0f60 |
-| Register insertion / skew, slow (own) | recorded | 3.55 / 2.34 ns | 3.55 / 2.34 ns | route-8 / b-route-8 | a6a2e49 / aaf0f60 |
-| Port register insertion, slow / fast (own) | recorded | 3.44 to 3.68 / 1.54 to 1.64 ns | same tree | route-8 | a6a2e49 |
-| Macro clock lead, slow / fast (own) | about 1.1 ns at slow | 2.87 / 1.18 ns | same tree | route-8 | a6a2e49 |
-| Hold cells at macro inputs (own) | at most 500 | 0 (792 hold cells in all) | 0 (795 hold cells in all) | route-8 / b-route-8 | a6a2e49 / aaf0f60 |
-| Logic cells after synthesis | 64,000 x 1.5 | 51,438 | same netlist | route-8 | a2884f0 |
-| Utilization, cells and macros over the core (own) | 52% at floorplan | 52.0% at floorplan, 57.6% routed | 57.6% routed | route-8 / b-route-8 | a6a2e49 / aaf0f60 |
-| Die area | at most 4,014,500 um2 | 3,678,288 um2 (2,344.80 x 1,568.70 um) | same outline | route-8 | a2884f0 |
-| Power on the workload | recorded | 88.9 mW | 92.3 mW at 7.13 ns | route-8 / b-route-8 | a2884f0 / aaf0f60 |
-| Stepping B, instances added + removed + resized + moved | at most 1,000 | | 156 after 3 rounds (9 added, 0 removed, 96 resized, 51 moved) | b-round-3 | f8923b0 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed; `--release` 30 passed | SIGNOFF PASS, 30 passed; `--release` 31 passed | route-9 / b-route-9 | 7dadc55 / 7dadc55 |
+| Testbench, 11 runs | all pass | 11 of 11, also with the RTL's assertions and the lane checks | same RTL | route-9 | 7dadc55 |
+| Line / branch coverage | 90% / 90% | 99.0% / 98.6% | same RTL | route-9 | 7dadc55 |
+| Mutants, all / control | 85% / 70% | 27 of 30 / 18 of 20 (survivors listed) | same RTL | route-9 | 7dadc55 |
+| `bench_horizon_cycles` | at most 8,448 | 7,780 | same RTL | route-9 | 7dadc55 |
+| Setup WNS, `func`, slow | 0 | +0.239 ns | +0.050 ns (round 3; round 0 -0.031 ns on 3 endpoints, TNS -0.053 ns) | route-9 / b-round-3 (route-9) | 7dadc55 / 7dadc55 |
+| Setup WNS, `func` fast; `shift` slow | 0 | +1.826; +1.568 ns | +1.826; +1.568 ns | route-9 / b-round-3 (route-9) | 7dadc55 / 7dadc55 |
+| Hold WNS, fast / slow | 0 | +0.022 / +0.110 ns | +0.022 / +0.110 ns | route-9 / b-round-3 (route-9) | 7dadc55 / 7dadc55 |
+| Slew / capacitance / fanout | Liberty's | 0 / 0 / 0 pins over | 0 / 0 / 0 | route-9 / b-round-3 (route-9) | 7dadc55 / 7dadc55 |
+| Clock pin slew at typical | 150 ps | 98 ps | 98 ps | route-9 / b-route-9 | 7dadc55 / 7dadc55 |
+| Stream port register skew, slow | 0.5 ns | 0.188 ns | 0.188 ns | route-9 / b-route-9 | 7dadc55 / 7dadc55 |
+| Static IR drop, fed at the chip strap crossings | 3% per rail | 0.1205% | 0.125% | route-9 / b-route-9 | 7dadc55 / 7dadc55 |
+| Global-route overflow / router violations / antennas | 0 | 0 / 0 / 0 (`runs/congestion.png`, drawn by route-9's final report) | 0 incremental-route markers in every round | route-9 | 7dadc55 |
+| DRC (main decks; extra decks not run) / LVS | 0 / clean | 0 / clean | 0 / clean | route-9 / b-route-9 | 7dadc55 / 7dadc55 |
+| Netlist against RTL (`rtl`) / equivalence | match / proved | match (6 of 20,595 points by simulation) / proved | equivalence and frozen items pass in every round; register match (6 of 20,595 points by simulation) | route-9 / b-round-3 (route-9), b-route-9 | 7dadc55 / 7dadc55 |
+| Scan shift, every chain (own) | pass | 8 chains of 722 or 723, pass | 8 chains, pass | route-9 / b-route-9 | 7dadc55 / 7dadc55 |
+| Four-state reset after a random scan load (own) | no unknown control output | pass | pass | route-9 / b-route-9 | 7dadc55 / 7dadc55 |
+| Register insertion / skew, slow (own) | recorded | 3.55 / 2.34 ns | 3.55 / 2.34 ns | route-9 / b-route-9 | 7dadc55 / 7dadc55 |
+| Port register insertion, slow / fast (own) | recorded | 3.44 to 3.68 / 1.54 to 1.64 ns | same tree | route-9 | 7dadc55 |
+| Macro clock lead, slow / fast (own) | about 1.1 ns at slow | 2.87 / 1.18 ns | same tree | route-9 | 7dadc55 |
+| Hold cells at macro inputs (own) | at most 500 | 0 (792 hold cells in all) | 0 (795 hold cells in all) | route-9 / b-route-9 | 7dadc55 / 7dadc55 |
+| Logic cells after synthesis | 64,000 x 1.5 | 51,438 | same netlist | route-9 | 7dadc55 |
+| Utilization, cells and macros over the core (own) | 52% at floorplan | 52.0% at floorplan, 57.6% routed | 57.6% routed | route-9 / b-route-9 | 7dadc55 / 7dadc55 |
+| Die area | at most 4,014,500 um2 | 3,678,288 um2 (2,344.80 x 1,568.70 um) | same outline | route-9 | 7dadc55 |
+| Power on the workload | recorded | 88.9 mW | 92.3 mW at 7.13 ns | route-9 / b-route-9 | 7dadc55 / 7dadc55 |
+| Stepping B, instances added + removed + resized + moved | at most 1,000 | | 156 after 3 rounds (9 added, 0 removed, 96 resized, 51 moved) | b-round-3 (route-9) | 7dadc55 |
 
 ## Use
 
@@ -93,7 +102,7 @@ with its constraint and floorplan checks, and `signoff run --early` on the place
 | Command | What it does |
 |---|---|
 | `make ci` | the checks above |
-| `make signoff NUM_CORES=8` | both revisions: the base flow to GDS with the post-route repair, then stepping B's ECO rounds (`eco/stepping_b.sh`); for each, `signoff run signoff/lecco_fdu.toml -D variant=... --record` and the own checks; about 6.5 hours at 8 threads on this machine, summed from the stage times of runs route-7, route-8 and the route-8 rounds (not run end to end at one commit) |
+| `make signoff NUM_CORES=8` | both revisions: the base flow to GDS with the post-route repair, then stepping B's ECO rounds (`eco/stepping_b.sh`); for each, `signoff run signoff/lecco_fdu.toml -D variant=... --record` with the own checks beside it; 176 minutes at 8 threads on this machine from a clean checkout (run `route-9`: base flow 99, base sign-off 16, stepping B's rounds 60, its sign-off 16.5, the last two beside the base's sign-off) |
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty of each corner, SDC of each mode, for both revisions, in `build/handoff/base` and `build/handoff/b` |
 | `make stepping-b` | the stepping-B ECO rounds on a copy of the routed base database, signed off round by round; with `STEPPING_B_RESUME=1`, rounds that have their database and sign-off are kept |
 | `make own-checks` | hand-off views, bench with assertions, scan shift, four-state reset and their bad-input tests, utilization, clock report |

@@ -32,4 +32,11 @@ means the stage was not reached.
 | b-round-2 (route-8) | f8923b0 | round 2 and its sign-off at 7.13 ns | +0.051 | 0 | +0.022 | - | - | 141 instances touched | same | stepping-b.rst |
 | b-round-3 (route-8) | f8923b0 | round 3 and its sign-off at 7.13 ns, final report and GDS | +0.050 | 0 | +0.022 | - | - | 156 instances touched | same | stepping-b.rst |
 | b-route-8 | aaf0f60, `signoff run -D variant=b --record` on round 3's database, then own checks | whole sign-off of stepping B, own checks, hand-off views | +0.050 (7.13 ns) | 0 | +0.022 | 0 (incremental) | 0 (main decks), LVS clean | 156 instances touched | 57.6% routed | stepping-b.rst |
-| release-1.0 | aaf0f60 (base) and ad44b8c (b), `signoff run --release` in a clone inside the project's folder | release sign-off of both revisions | +0.239 / +0.050 | 0 | +0.022 | - | 0 (main decks), LVS clean | same | same | README.md |
+| release-1.0 (route-8) | aaf0f60 (base) and ad44b8c (b), `signoff run --release` in a clone inside the project's folder | release sign-off of both revisions | +0.239 / +0.050 | 0 | +0.022 | - | 0 (main decks), LVS clean | same | same | README.md |
+| route-9 | 7dadc55, `make signoff NUM_CORES=8` in a fresh clone inside the project's folder | synthesis to GDS with the two-pass repair, whole sign-off and own checks of both revisions | +0.239 (-0.031 at 7.13 ns) | 0 | +0.022 | 0 | 0 (main decks), router 0 | 51,438 | 1.073 mm2 (52.0% at floorplan, 57.6% routed) | route-9.rst |
+| b-round-0 (route-9) | 7dadc55, `eco/stepping_b.sh` in `make signoff` | round sign-off at 7.13 ns | -0.031 | -0.053 | +0.022 | - | - | same | same | route-9.rst |
+| b-round-1 (route-9) | 7dadc55 | round 1 and its sign-off at 7.13 ns | -0.024 | -0.024 | +0.022 | - | - | 115 instances touched | same | route-9.rst |
+| b-round-2 (route-9) | 7dadc55 | round 2 and its sign-off at 7.13 ns | +0.051 | 0 | +0.022 | - | - | 141 instances touched | same | route-9.rst |
+| b-round-3 (route-9) | 7dadc55 | round 3 and its sign-off at 7.13 ns, final report and GDS | +0.050 | 0 | +0.022 | - | - | 156 instances touched | same | route-9.rst |
+| b-route-9 | 7dadc55, whole sign-off of variant b in `make signoff`, own checks beside it | whole sign-off of stepping B, own checks, hand-off views | +0.050 (7.13 ns) | 0 | +0.022 | 0 (incremental) | 0 (main decks), LVS clean | 156 instances touched | 57.6% routed | route-9.rst |
+| release-1.0 (route-9) | 7dadc55, `signoff run --release` on route-9's databases in the same clone | release sign-off of both revisions | +0.239 / +0.050 | 0 | +0.022 | - | 0 (main decks), LVS clean | same | same | route-9.rst |
