@@ -142,7 +142,8 @@ A state packet is rejected when its length differs from ``KNOTS`` x ``JOINTS`` b
 early or late) or when ``KNOTS`` exceeds the most knots that the build supports (8 with four
 lanes). The length is checked on every beat, so beats past the configured length are never
 written. A rejected packet still gets its acceleration packet, of the configured length, with every
-value replaced by the marker ``0x800000``, and sets ``LENGTH_ERR`` or ``KNOT_ERR``. No computation
+value replaced by the marker ``0x800000``, and sets ``LENGTH_ERR`` or ``KNOT_ERR``. With ``KNOTS``
+over the limit only ``KNOT_ERR`` is set, whatever the length. No computation
 starts for a rejected packet, so it sets no numeric flag.
 
 Acceleration packet
@@ -173,18 +174,20 @@ further beats of the same packet are consumed and ignored.
    * - 23:0
      - value
 
-Other bits must be zero. A write to a nonexistent register or bank, or to spaces 2 and 3, is
-ignored. A read of a memory space returns 0. Configuration packets wait at the input until no accepted state packet is in
-flight, that is until the last beat of its answer has been taken, so a configuration can never
-change under a running horizon.
+Other bits must be zero. A write to a nonexistent register or bank, or to spaces 2 to 15, is
+ignored. A read of a nonexistent register, of a memory space or of spaces 2 to 15 returns 0.
+Configuration packets wait at the input until no accepted state packet is in flight, that is until
+the last beat of its answer has been taken, so a configuration can never change under a running
+horizon.
 
 A bank write stores the value in the half of the word that bit 80 selects and leaves the other
 half as it was. In the joint-transform, articulated-inertia and intermediate banks, half 0 serves
 the even knots of a horizon and half 1 the odd knots, so a base vector written to one half applies
 to one knot of every pair. The transform builder rewrites every word of the joint-transform and
 articulated-inertia banks that a horizon reads before the sweep reads it, so configuration writes
-to banks 1 to 5 change no answer. The one exception is the lone last knot of an odd horizon. Its
-half is not rewritten, and what the sweep computes from it is neither written nor flagged.
+to banks 1 to 5 change no answer. The one exception is half 1 of the last pair of an odd horizon,
+which holds no knot: it is not rewritten, and what the sweep computes from it is neither written
+nor flagged.
 
 The arm model (spatial inertias, fixed joint transforms, base acceleration) lives in the banks.
 Its layout is given in the specification (section Memory map); the reference model writes the
@@ -193,7 +196,7 @@ configuration image that the testbench sends.
 Status packet
 ~~~~~~~~~~~~~
 
-One beat: bits 23:0 the register value, bits 31:24 the register number, bits 47:32 zero,
+One beat: bits 23:0 the register value, bits 31:24 address bits 79:72 of the read, bits 47:32 zero,
 ``out_last`` high.
 
 Registers
@@ -234,7 +237,8 @@ Registers
      - bits 3:0 lanes, bits 7:4 most knots per horizon
 
 ``PIVOT`` is set when a pivot (articulated inertia about a joint axis) is below 2^-8, zero or
-negative. The reciprocal is then clamped to ``0x7FFFFF`` and the horizon completes.
+negative. The reciprocal is then clamped to ``0x7FFFFF`` and the horizon completes. A pivot of
+exactly 2^-8 also gives ``0x7FFFFF`` and sets no flag.
 
 Reset
 -----
@@ -266,6 +270,8 @@ Requests that meet
        packet has been taken; then applied in arrival order
    * - configuration read and state packet answers
      - answers in arrival order
+   * - reserved packet while a horizon is in flight
+     - taken and counted without waiting for earlier answers
    * - both staging halves held (two horizons accepted, neither fully read by the transform
        builder)
      - ``in_ready`` stays low for the first beat of the next state packet

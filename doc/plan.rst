@@ -638,7 +638,7 @@ term counts) and the first and last forward passes, which run one role alone.
 
 The bench figure ``bench_horizon_cycles`` runs from the first state beat accepted to the last
 acceleration beat accepted, with horizons paced at 8,448 cycles. For 8 joints and 8 knots the
-model estimates it as follows:
+model prints this estimate:
 
 .. list-table::
    :header-rows: 1
@@ -653,17 +653,18 @@ model estimates it as follows:
      - 84
    * - sweep, first read to last write
      - 7,100
-   * - egress, 4 cycles to the first beat, then 32 beats one in two cycles (a results word holds
-       one value, and a beat carries two)
-     - 68
+   * - egress, 4 cycles to the first beat and one beat a cycle
+     - 36
    * - total
-     - 7,511
+     - 7,479
 
-Each horizon then ends before the next one's packet is complete, so no horizon waits for the one
-before. The estimate rests on the model's timing of the builder and egress, which the RTL must meet
-or the bench will show the difference. The RTL of this organization gives 7,780 cycles in bench
-run ``workload``; about 166 of the difference are the sequencer waiting for the builder in the
-first forward pass.
+The RTL sends one answer beat every seven cycles with ``out_ready`` held high (six with one
+joint), since egress reads the two results of a beat one after the other, each through the
+three-cycle bank read, and starts the next beat only after the handshake. At the ports one paced
+8 x 8 horizon of bench run ``workload`` takes 7,780 cycles: 252 for ingress, 7,311 from the last
+state beat to the first answer beat (116 over the estimate's 7 + 84 + 7,100 + 4) and 217 from the
+first answer beat to the last. Each horizon still ends before the next one's packet is complete,
+so no horizon waits for the one before.
 
 Clocks, reset and test
 ----------------------

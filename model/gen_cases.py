@@ -382,8 +382,8 @@ def halves():
     """Bank writes of one half, which must leave the other half of the word as it was.
 
     Full-scale values are first written to the builder's banks. The builder rewrites what a horizon
-    reads, except the halves of the lone last knot of an odd horizon, whose results are not written
-    and whose flags are not set, so those values change no answer and set no flag. Then single
+    reads, except half 1 of the last pair of an odd horizon, which holds no knot and whose results
+    are not written and whose flags are not set, so those values change no answer and set no flag. Then single
     halves of model store words and of the base acceleration are rewritten, so that the two knots
     of a pair see different base accelerations."""
     arm = serial_arm(3, seed=18)
