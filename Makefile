@@ -5,7 +5,8 @@ SIGNOFF := signoff run signoff/lecco_fdu.toml -D variant=$(VARIANT)
 export TMPDIR := /tmp
 
 .PHONY: all model program cases model-test bench mutants coverage bench-assert bench-checks picture route-pictures place-report ci clean \
-  signoff signoff-revision handoff handoff-revision own-checks utilization clock-report clock-tree recip-layout power-sources \
+  signoff signoff-revision handoff handoff-revision own-checks view-parasitics utilization clock-report clock-tree recip-layout \
+  power-sources \
   revision stepping-b
 
 all: place
@@ -107,6 +108,7 @@ signoff-revision: revision
 	$(MAKE) own-checks NUM_CORES=4 > $(OWN_OUT).log 2>&1 & own=$$!; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) --record; echo $$? > $(SIGNOFF_OUT).rc; \
 	wait $$own; own_rc=$$?; \
+	$(MAKE) view-parasitics >> $(OWN_OUT).log 2>&1 || own_rc=$$(( own_rc + 1 )); \
 	tail -n 20 $(OWN_OUT).log; \
 	echo "own checks $(VARIANT): exit $$own_rc (log $(OWN_OUT).log)"; \
 	exit $$(( $$(cat $(SIGNOFF_OUT).rc) + $$own_rc ))
@@ -117,10 +119,18 @@ own-checks: handoff-revision
 ifeq ($(VARIANT),base)
 	bash scripts/bench_assert.sh
 	$(MAKE) bench-checks
+	bash tests/view_parasitics_bad_input.sh
 	$(MAKE) netsim-bad-input NETLIST=$(REVISION_RESULTS)/6_final.v
 endif
 	$(MAKE) scan-shift reset-sim NETLIST=$(REVISION_RESULTS)/6_final.v
 	$(MAKE) utilization clock-report clock-tree recip-layout
+
+# Each hand-off SPEF against the whole sign-off run's extraction of the same corner
+view-parasitics:
+	mkdir -p $(OWN_OUT)
+	python3 scripts/view_parasitics.py $(foreach pair,$(SPEF_CORNERS),$(word 1,$(subst :, ,$(pair))) \
+	  $(HANDOFF_OUT)/lecco_fdu.$(word 1,$(subst :, ,$(pair))).spef $(SIGNOFF_OUT)/parasitics/$(word 2,$(subst :, ,$(pair))).spef) \
+	  > $(OWN_OUT)/view_parasitics.txt; rc=$$?; cat $(OWN_OUT)/view_parasitics.txt; exit $$rc
 
 utilization:
 	mkdir -p $(OWN_OUT)
@@ -131,9 +141,11 @@ recip-layout:
 	mkdir -p $(OWN_OUT)
 	openroad -python -exit -no_splash scripts/recip_layout.py $(FINAL_ODB) $(OWN_OUT)/recip_layout.txt
 
+# Both read the hand-off SPEF of the corner, which is sign-off's extraction of it
 clock-report:
 	mkdir -p $(OWN_OUT)
 	for corner in slow fast; do \
+	  [ -s $(HANDOFF_OUT)/lecco_fdu.$$corner.spef ] || { echo "clock-report: no SPEF for $$corner" >&2; exit 1; }; \
 	  CLOCK_ODB=$(FINAL_ODB) CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=$$corner \
 	  CLOCK_SPEF=$(HANDOFF_OUT)/lecco_fdu.$$corner.spef CLOCK_OUT=$(OWN_OUT)/clock_$$corner.txt \
 	    $(OPENROAD) scripts/clock_report.tcl || exit 1; \
@@ -160,12 +172,20 @@ handoff:
 	$(MAKE) handoff-revision VARIANT=base
 	$(MAKE) handoff-revision VARIANT=b
 
+# The SPEF and Liberty of a corner are written on sign-off's extraction of that corner, in a run
+# folder of its own.
+HANDOFF_PARASITICS = build/signoff/handoff-$(VARIANT)
+SPEF_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
 handoff-revision: revision
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)
+	$(SIGNOFF) --only parasitics --out $(HANDOFF_PARASITICS)
 	cp $(REVISION_RESULTS)/6_final.gds $(HANDOFF_OUT)/lecco_fdu.gds
-	for corner in slow fast; do \
-	  HANDOFF_ODB=$(FINAL_ODB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_CORNER=$$corner \
+	for pair in $(SPEF_CORNERS); do \
+	  corner=$${pair%%:*}; spef=$(HANDOFF_PARASITICS)/parasitics/$${pair#*:}.spef; \
+	  [ -s $$spef ] || { echo "handoff: no sign-off SPEF for $$corner ($$spef)" >&2; exit 1; }; \
+	  HANDOFF_ODB=$(FINAL_ODB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef \
 	    $(OPENROAD) -log $(HANDOFF_OUT)/$$corner.log scripts/handoff.tcl || exit 1; \
 	done
 	for mode in func shift; do \

@@ -63,9 +63,10 @@ Timing at the pins
 Inputs on the north edge may arrive 2.8 ns after the clock and outputs are valid 2.9 ns after it,
 both counted from the mean clock arrival at the block's registers, in both revisions. Every stream
 input is registered at the pin and every stream output comes from a flop, so the solver's side sees
-one wire and a buffer. The block's timing views (``make handoff``, one Liberty file per corner and
-revision, each written in a session with that corner alone) carry these arcs. They are written from
-the functional constraints without their ``set_driving_cell``, since OpenROAD's timing-model writer
+one wire and a buffer. The block's timing views (``make handoff``, one Liberty file and one SPEF
+file per corner and revision, each written in a session with that corner alone) carry these arcs.
+Each corner's views are written on sign-off's extraction of that corner, with maximum RC at slow
+and minimum RC at fast, as sign-off times them. They are written from the functional constraints without their ``set_driving_cell``, since OpenROAD's timing-model writer
 would count the clock port's driving cell into every arc: on run route-8's database that made the
 fast corner's clock-to-output of ``out_valid`` 29 ps later, which would hide as much of a hold
 miss at the chip level. On route-10's fast view ``out_valid`` comes 1.234 ns after the clock at

@@ -13,6 +13,9 @@ set ::clock_tree_built 1
 read_sdc [need CLOCK_SDC]
 set_propagated_clock [all_clocks]
 if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" } {
+  if { ![file exists $::env(CLOCK_SPEF)] } {
+    error "clock_tree: no SPEF $::env(CLOCK_SPEF)"
+  }
   read_spef $::env(CLOCK_SPEF)
   set parasitics "extracted ($::env(CLOCK_SPEF))"
 } else {

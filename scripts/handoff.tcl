@@ -27,10 +27,11 @@ if { [info exists ::env(HANDOFF_MODE)] } {
 }
 
 # PARASITICS
-# The kit's extraction rules hold one RC corner, so both timing corners get the same parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/lecco_fdu.$corner.spef
+# Sign-off's extraction of this corner, so that the views carry the RC that sign-off timed
+if { ![info exists ::env(HANDOFF_SPEF)] || ![file exists $::env(HANDOFF_SPEF)] } {
+  error "handoff: no sign-off SPEF for the $corner corner (HANDOFF_SPEF)"
+}
+file copy -force $::env(HANDOFF_SPEF) $out/lecco_fdu.$corner.spef
 read_spef $out/lecco_fdu.$corner.spef
 
 # LIBERTY

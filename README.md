@@ -97,9 +97,9 @@ with its constraint and floorplan checks, and `signoff run --early` on the place
 |---|---|
 | `make ci` | the checks above |
 | `make signoff NUM_CORES=8` | both revisions: the base flow to GDS with the post-route repair, then stepping B's ECO rounds (`eco/stepping_b.sh`); for each, `signoff run signoff/lecco_fdu.toml -D variant=... --record` with the own checks beside it; run `route-10` took 208 minutes to the base's GDS at 8 threads while another build shared the machine, and 30 minutes for the base's sign-off; run `route-9` took 176 minutes for both revisions alone on the machine (base flow 99, base sign-off 16, stepping B's rounds 60, its sign-off 16.5) |
-| `make handoff` | GDS, LEF, netlist, SPEF and Liberty of each corner, SDC of each mode, for both revisions, in `build/handoff/base` and `build/handoff/b` |
+| `make handoff` | GDS, LEF, netlist, SPEF and Liberty of each corner, SDC of each mode, for both revisions, in `build/handoff/base` and `build/handoff/b`; each corner's SPEF is sign-off's extraction of that corner (`signoff run --only parasitics`), and its Liberty is written on it |
 | `make stepping-b` | the stepping-B ECO rounds on a copy of the routed base database, signed off round by round; with `STEPPING_B_RESUME=1`, rounds that have their database and sign-off are kept |
-| `make own-checks` | hand-off views, bench with assertions, scan shift, four-state reset and their bad-input tests, utilization, clock report, clock tree structure (`make clock-tree`: levels, cells by size, gates, early and late registers, clock wire by layer) |
+| `make own-checks` | hand-off views, bench with assertions, scan shift, four-state reset and their bad-input tests, the bad-input test of the view check, utilization, clock report, clock tree structure (`make clock-tree`: levels, cells by size, gates, early and late registers, clock wire by layer), each on the hand-off SPEF of its corner; `make signoff` then compares each hand-off SPEF with the whole sign-off run's SPEF of that corner (`make view-parasitics`) |
 | `make finish` | the flow to `6_final.odb` and `6_final.gds` (stages: `place`, `cts`, `global-route`, `route`, then the two-pass post-route repair of `flow/repair.sh` against sign-off's extraction) |
 | `make model` | regenerates `rtl/fdu_program_rom.sv` and `tests/cases/` from the model |
 | `make bench` | `signoff run --only lock,design,bench` |
