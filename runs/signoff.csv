@@ -1,19 +1,19 @@
 name,figure,value
 lecco_fdu-b,bench_horizon_cycles,7780
-lecco_fdu-b,cell_area_um2,1.07326e+06
-lecco_fdu-b,cells_touched,156
+lecco_fdu-b,cell_area_um2,1.0017e+06
+lecco_fdu-b,cells_touched,17
 lecco_fdu-b,core_area_um2,3.59394e+06
 lecco_fdu-b,die_area_um2,3.67829e+06
 lecco_fdu-b,excepted_endpoints,4
 lecco_fdu-b,exceptions,6
-lecco_fdu-b,hold_slack_ns,0.021688
+lecco_fdu-b,hold_slack_ns,0.044464
 lecco_fdu-b,max_delays_ns,2
 lecco_fdu-b,period_ns,7.13
-lecco_fdu-b,power_mw,92.3041
-lecco_fdu-b,setup_slack_ns,0.050439
+lecco_fdu-b,power_mw,75.5885
+lecco_fdu-b,setup_slack_ns,0.157392
 lecco_fdu-b,synth_cells,107027
 lecco_fdu-b,timed_endpoints,24497
-lecco_fdu-b,wire_length_um,4.10735e+06
+lecco_fdu-b,wire_length_um,3.74085e+06
 lecco_fdu-base,bench_horizon_cycles,7780
 lecco_fdu-base,cell_area_um2,1.00161e+06
 lecco_fdu-base,core_area_um2,3.59394e+06
