@@ -4,8 +4,8 @@ Integration notes
 Lecco-FDU is one flat hard block, ``lecco_fdu``, placed south of the MPC solver. These notes give
 what the chip needs to place, connect, clock, reset and feed it. Both revisions share the outline,
 the pins, the macros, the grid and the clock tree; stepping B differs from the base only by the
-cells of its timing ECO rounds. Figures come from run ``route-10`` (release 1.1, ``make signoff``
-from a clean checkout at 721ad6c), and its hand-off views are the ones that these notes describe.
+cells of its timing ECO rounds. Figures come from run ``route-11`` (release 1.1, ``make signoff``
+from a clean checkout), and its hand-off views are the ones that these notes describe.
 
 Outline and keep-outs
 ---------------------
@@ -66,12 +66,13 @@ input is registered at the pin and every stream output comes from a flop, so the
 one wire and a buffer. The block's timing views (``make handoff``, one Liberty file and one SPEF
 file per corner and revision, each written in a session with that corner alone) carry these arcs.
 Each corner's views are written on sign-off's extraction of that corner, with maximum RC at slow
-and minimum RC at fast, as sign-off times them. They are written from the functional constraints without their ``set_driving_cell``, since OpenROAD's timing-model writer
-would count the clock port's driving cell into every arc: on run route-8's database that made the
-fast corner's clock-to-output of ``out_valid`` 29 ps later, which would hide as much of a hold
-miss at the chip level. On route-10's fast view ``out_valid`` comes 1.234 ns after the clock at
-the smallest slew and load. The chip's own drivers and loads
-enter through the tables' slew and load indices.
+and minimum RC at fast, as sign-off times them. They are written from the functional constraints
+without their ``set_driving_cell``, since OpenROAD's timing-model writer would count the clock
+port's driving cell into every arc: on run route-8's database that made the fast corner's
+clock-to-output of ``out_valid`` 29 ps later, which would hide as much of a hold miss at the chip
+level. On route-11's views ``out_valid`` comes 2.702 ns (stepping B 2.703 ns) after the clock at
+slow and 1.208 ns at fast, at the smallest slew and load. The chip's own drivers and loads enter
+through the tables' slew and load indices.
 
 Clock
 -----
@@ -82,8 +83,8 @@ with ``scan_en`` high. There is no other clock and no clock mux inside the block
 
 The tree has one root at the pin. The 16 SRAM clock pins hang on a branch of their own that
 splits at the pin, so that the macros are clocked ahead of the registers. Insertion delay from
-the pin, as the project's clock report reads it on the extracted routed database of run
-``route-10``:
+the pin, as the project's clock report reads it on sign-off's extraction of each corner of run
+``route-11`` (the same in both revisions):
 
 .. list-table::
    :header-rows: 1
@@ -94,23 +95,21 @@ the pin, as the project's clock report reads it on the extracted routed database
      - Macro clock pins, mean
      - Macro lead
    * - slow (1.08 V, 125 C)
-     - 2.255 ns (2.011 to 2.505 ns)
-     - 0.494 ns
-     - 0.913 ns
-     - 1.265 ns
+     - 2.330 ns (2.086 to 2.593 ns)
+     - 0.507 ns
+     - 0.975 ns
+     - 1.274 ns
    * - fast (1.32 V, -40 C)
-     - 1.069 ns (0.921 to 1.180 ns)
-     - 0.259 ns
-     - 0.470 ns
-     - 0.553 ns
+     - 1.031 ns (0.892 to 1.134 ns)
+     - 0.242 ns
+     - 0.437 ns
+     - 0.551 ns
 
-The 154 stream port registers lie within 2.011 to 2.492 ns at slow and 0.964 to 1.158 ns at fast;
-sign-off reads them 0.235 ns from the mean register arrival at most, against its 0.5 ns. No port
-register needs a delayed leaf any more.
+The 154 stream port registers lie within 2.086 to 2.581 ns at slow and 0.924 to 1.115 ns at fast;
+sign-off reads them 0.235 ns from the mean register arrival at most, against its 0.5 ns.
 
 The chip's clock tree must balance the block's clock pin against this insertion delay, since the
-port budgets count from the mean register arrival. Release 1.0 (run ``route-9``) had a mean of
-3.55 ns at slow and 1.57 ns at fast.
+port budgets count from the mean register arrival.
 
 Reset
 -----
@@ -123,7 +122,7 @@ again before the first state packet.
 Scan
 ----
 
-Eight chains of 722 or 723 flops (5,777 scan flops, run ``route-10``) are stitched by placement, chain ``n`` from
+Eight chains of 722 or 723 flops (5,777 scan flops, run ``route-11``) are stitched by placement, chain ``n`` from
 ``scan_in[n]`` to ``scan_out[n]``. Shift runs with ``scan_en`` high at 25 MHz; the scan ports keep a
 quarter of the 40 ns period (10 ns) outside the block. In functional mode the scan ports are
 timed against the core clock with 1.85 ns outside the block. No chain ends on a synchronizer's
@@ -141,5 +140,5 @@ The chip grid must cross the block with TopMetal2 straps running east-west, VDD 
 alternating, at a pitch of 100 um for each net (the first VDD strap 25 um and the first VSS strap
 75 um above the die's south edge), with a via at every crossing of a TopMetal1 strap of the same
 net. With the block fed only at these crossings, its own static drop is 0.090% at most on the
-workload (run ``route-10``, sign-off's IR-drop check, 72.8 mW at 7.40 ns). The limit of 3% per rail is shared
+workload (run ``route-11``, sign-off's IR-drop check, 72.8 mW at 7.40 ns). The limit of 3% per rail is shared
 between the chip grid and the block, because their drops add, so the chip grid may take the rest.

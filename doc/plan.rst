@@ -792,10 +792,12 @@ stage of ``buf_16`` takes 0.11 to 0.15 ns here, a gate 0.2 ns, and a ``buf_4`` l
      - The post-route repair is left to mend what extraction adds. On route-9 it started from
        -0.86 ns and needed 548 edits.
 
-Run ``route-10`` (release 1.1) measured, routed and extracted at the slow corner, a mean register
-insertion of 2.255 ns, a register skew of 0.494 ns, a macro lead of 1.265 ns (0.553 ns at fast),
-296 hold cells with none at a macro input, and 18.3 mW in the clock network on the workload.
-Before detailed routing it read +0.21 ns at placement and 0.00 ns at global route.
+Run ``route-11`` (release 1.1) measured, on sign-off's extraction of the slow corner, a mean
+register insertion of 2.330 ns, a register skew of 0.507 ns, a macro lead of 1.274 ns (0.551 ns
+at fast), 296 hold cells with none at a macro input, and 18.3 mW in the clock network on the
+workload. The skew misses its budget by 7 ps, because routing at the slow corner's RC added
+0.107 ns to the 0.40 ns window of the balance. Before detailed routing the base read +0.21 ns at
+placement and 0.00 ns at global route.
 
 After the tree the SDC is read again, so that port delays count from the mean clock arrival.
 The post-route repair still delays a free leaf of stream port registers that arrives more than

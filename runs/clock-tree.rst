@@ -9,6 +9,10 @@ with ``scripts/clock_tree.tcl`` on ``4_cts`` (slow corner, clock wires estimated
 trials below then changed one thing at a time on route-9's placed database ``3_place``, through
 the tree stage and its repair, at 2 to 4 threads.
 
+The routed figures of route-9 in this record come from the clock report of the time, which read
+the hand-off SPEF extracted with nominal RC at both corners. Run ``route-11`` moved the report to
+sign-off's extraction of each corner (``runs/route-11.rst``).
+
 The tree as built
 -----------------
 

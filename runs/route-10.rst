@@ -64,7 +64,9 @@ Before and after
 
 Route-9's figures are from its own records (``runs/route-9.rst``) and the diagnosis
 (``runs/clock-tree.rst``); route-10's from this run's sign-off, own checks (``build/own``) and
-``power/instances.tsv`` split by the clock cells of the final database.
+``power/instances.tsv`` split by the clock cells of the final database. The clock report of both
+runs read the hand-off SPEF extracted with nominal RC at both corners; ``runs/route-11.rst``
+gives the same base's figures on sign-off's extraction of each corner.
 
 .. list-table::
    :header-rows: 1

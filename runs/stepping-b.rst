@@ -8,6 +8,17 @@ antennas, and is signed off for timing in both modes at the slow, typical and fa
 the electrical rules, for equivalence with the frozen netlist and for the frozen items of
 ``signoff/b.toml`` (logic, pins, pin order, outline, clock tree). The rows are sign-off's.
 
+Rounds in run route-11
+----------------------
+
+``make signoff NUM_CORES=8`` from a clean checkout (run ``route-11``, ``runs/route-11.rst``)
+rebuilt release 1.1's base as route-10 had and ran the three rounds to the end. Round 0 read
+-0.048 ns on 2 endpoints (TNS -0.053 ns), round 1 +0.157 ns with 14 instances (1 added, 11
+resized, 2 moved), round 2 +0.157 ns with 3 more added after its session read -0.002 ns, and
+round 3 made no edit. Hold was +0.044 ns fast and +0.156 ns slow in every round, and stepping B
+touches 17 instances in all. The whole sign-off of variant ``b`` gave ``SIGNOFF PASS
+lecco_fdu-b: 30 passed`` (run ``b-route-11``), and its own checks pass.
+
 Rounds in run route-10 (cut off)
 --------------------------------
 

@@ -46,3 +46,11 @@ means the stage was not reached.
 | route-10 | 721ad6c, `make signoff NUM_CORES=8` in a fresh clone inside the project's folder | synthesis to GDS with the two-pass repair, whole sign-off and own checks of both revisions | +0.222 (-0.048 at 7.13 ns) | 0 (-0.053 at 7.13 ns) | +0.044 | 0 | 0 (main decks), router 0 | 51,438 | 1.002 mm2 (52.0% at floorplan, 55.6% routed) | route-10.rst |
 | b-round-0 (route-10) | 721ad6c, `eco/stepping_b.sh` in `make signoff` | round sign-off at 7.13 ns | -0.048 | -0.053 | +0.044 | - | - | same | same | route-10.rst |
 | b-round-1 (route-10) | 721ad6c | round 1 and its sign-off at 7.13 ns; round 2 cut off by the end of the session | +0.157 | 0 | +0.044 | - | - | 14 instances touched | same | route-10.rst |
+| route-11 | `make signoff NUM_CORES=8` in a fresh clone made at 9b5b23c (flow and ECO files of 721ad6c) and moved to f816573 during the base's detailed routing | synthesis to GDS with the two-pass repair, whole sign-off and own checks of both revisions, views on sign-off's extraction | +0.222 (-0.048 at 7.13 ns) | 0 (-0.053 at 7.13 ns) | +0.044 | 0 | 0 (main decks), router 0 | 51,438 | 1.002 mm2 (52.0% at floorplan, 55.6% routed) | route-11.rst |
+| b-round-0 (route-11) | f816573, `eco/stepping_b.sh` in `make signoff` | round sign-off at 7.13 ns | -0.048 | -0.053 | +0.044 | - | - | same | same | route-11.rst |
+| b-round-1 (route-11) | f816573 | round 1 and its sign-off at 7.13 ns | +0.157 | 0 | +0.044 | - | - | 14 instances touched | same | route-11.rst |
+| b-round-2 (route-11) | f816573 | round 2 and its sign-off at 7.13 ns | +0.157 | 0 | +0.044 | - | - | 17 instances touched | same | route-11.rst |
+| b-round-3 (route-11) | f816573 | round 3 (no edit) and its sign-off at 7.13 ns, final report and GDS | +0.157 | 0 | +0.044 | - | - | 17 instances touched | same | route-11.rst |
+| b-route-11 | f816573, whole sign-off of variant b in `make signoff`, own checks beside it | whole sign-off of stepping B, own checks, hand-off views | +0.157 (7.13 ns) | 0 | +0.044 | 0 (incremental) | 0 (main decks), LVS clean | 17 instances touched | 55.6% routed | route-11.rst |
+| release-1.1 (route-11) | b501655 (base) and 49d5ad4 (b), `signoff run --release` on route-11's databases in the same clone | release sign-off of both revisions | +0.222 / +0.157 | 0 | +0.044 | - | 0 (main decks), LVS clean | same | same | route-11.rst |
+| route-12 | f816573 with `LECCO_CLOCK_WINDOW = 0.30` in `flow/config.mk`, `make finish NUM_CORES=8` from the tree stage on route-11's placement | first post-route repair pass; the touch-up pass stopped with RSZ-0074 | +0.206 (repair's own estimate on sign-off's extraction) | 0 | +0.022 | 0 | router 0 | same | - | route-11.rst |
